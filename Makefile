@@ -5,7 +5,7 @@ export RTL_FILES
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: synth synth-lanes1 synth-timing floorplan pdn place cts ir-early FORCE
+.PHONY: synth synth-lanes1 synth-timing floorplan pdn place cts grt route final gds ir-early FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -14,6 +14,10 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
+grt: $(BUILD_DIR)/grt.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 ir-early: $(BUILD_DIR)/ir_early.done
 
 synth-lanes1:
@@ -67,10 +71,38 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
 
 # clock tree trial
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/cts_report.tcl flow/setup.tcl constraints/func.sdc $<,)
+	$(call stamp,flow/cts.tcl flow/cts_repair.tcl flow/cts_report.tcl flow/setup.tcl constraints/func.sdc $<,SETUP_MARGIN HOLD_MARGIN)
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(call run,$(OPENROAD) flow/cts.tcl,cts)
+
+# global route, repair on its wires and antenna diodes
+$(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,flow/grt.tcl flow/setup.tcl constraints/func.sdc $<,GRT_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN)
+
+$(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.stamp
+	$(call run,$(OPENROAD) flow/grt.tcl,grt)
+
+# detailed route
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/grt.odb FORCE
+	$(call stamp,flow/route.tcl flow/setup.tcl constraints/func.sdc $<,)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
+	$(call run,$(OPENROAD) flow/route.tcl,route)
+
+# fill, final database, netlist and DEF
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,flow/final.tcl flow/setup.tcl constraints/func.sdc $<,)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
+	$(call run,$(OPENROAD) flow/final.tcl,final)
+
+# layout stream
+$(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp,flow/gds.sh $(BUILD_DIR)/final.def,)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
+	$(call run,flow/gds.sh $(BUILD_DIR),gds)
 
 # early static drop on the placed database
 $(BUILD_DIR)/ir_early.stamp: $(BUILD_DIR)/place.odb FORCE

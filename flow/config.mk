@@ -30,3 +30,12 @@ export BUMP_PAD = 16
 
 # placement
 export PLACE_DENSITY = 0.55
+
+# clock tree and repair (ps)
+# setup margin for the wires that routing adds, hold margin for the router's detours
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 5
+
+# routing
+# share of each layer's tracks that global routing holds back for the detailed router
+export GRT_ADJUSTMENT = 0.25

@@ -102,6 +102,7 @@ detailed_placement
 global_connect
 
 # OpenSTA crashes when the constraints are read again in the session that edited the tree, so the
-# tree is written here and timed in a fresh session
-write_db $build/cts.odb
+# tree is written here and repaired and timed in a fresh session
+write_db $build/cts_tree.odb
+exec openroad -exit -no_init -threads $::env(THREADS) flow/cts_repair.tcl >@stdout 2>@stderr
 exec openroad -exit -no_init -threads $::env(THREADS) flow/cts_report.tcl >@stdout 2>@stderr

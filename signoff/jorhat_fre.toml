@@ -30,6 +30,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by placement after synthesis"
 
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.commit_req", "u_shadow.commit_ack", "u_shadow.frame_dropped", "u_shadow.pix_defaults", "u_shadow.swap_skipped"]
+reason = "commit request and acknowledge of the four-phase handshake, and pixel-domain status levels that change only at a copy or a sticky set, each synchronised by two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.stage_*"]
+to = ["u_shadow.*"]
+reason = "staged coefficients are held in the register domain from the commit request until its acknowledge, and the shadow registers load them only through the shadow clock gate, which the synchronised request opens"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+to = ["u_pix_rst.meta"]
+modes = ["func"]
+reason = "asynchronous pixel-domain reset input, asserted asynchronously and released through its own synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_rst.meta"]
+modes = ["func"]
+reason = "asynchronous register-domain reset input, asserted asynchronously and released through its own synchroniser"
+
 # a macro off its edge, a turned macro, a pin on the wrong edge and a broken chain. without the fault
 # the command checks the placed database itself.
 [[fault]]
