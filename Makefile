@@ -5,7 +5,7 @@ export RTL_FILES
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: synth synth-lanes1 synth-timing floorplan pdn place cts grt route final gds ir-early FORCE
+.PHONY: synth synth-lanes1 synth-timing floorplan pdn place cts grt route final gds views ir-early FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -18,6 +18,7 @@ grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
+views: $(BUILD_DIR)/views.done
 ir-early: $(BUILD_DIR)/ir_early.done
 
 synth-lanes1:
@@ -104,6 +105,17 @@ $(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.odb FORCE
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 	$(call run,flow/gds.sh $(BUILD_DIR),gds)
 
+# hand-off views: abstract, netlist, parasitics, constraints and a timing model for each corner
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp,flow/views.tcl flow/setup.tcl constraints/func.sdc $<,)
+
+$(BUILD_DIR)/views.done: $(BUILD_DIR)/views.stamp
+	$(call run,$(OPENROAD) flow/views.tcl,views)
+	$(call run,CORNER=ss $(OPENROAD) flow/views.tcl,views_ss)
+	$(call run,CORNER=tt $(OPENROAD) flow/views.tcl,views_tt)
+	$(call run,CORNER=ff $(OPENROAD) flow/views.tcl,views_ff)
+	touch $@
+
 # early static drop on the placed database
 $(BUILD_DIR)/ir_early.stamp: $(BUILD_DIR)/place.odb FORCE
 	$(call stamp,flow/ir_early.tcl flow/setup.tcl $<,BUMP_PITCH BUMP_PAD)
@@ -135,3 +147,16 @@ ci: check-cases bench place early check-layout
 .PHONY: check-layout
 check-layout: $(BUILD_DIR)/place.odb
 	DB=$< $(OPENROAD) scripts/check_layout.tcl
+
+# sign-off: the command with every check, then the project's own checks. make -k runs them all.
+.PHONY: signoff signoff-run check-final check-clock check-fanout
+signoff: signoff-run check-final check-clock check-fanout views
+
+signoff-run: $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
+	signoff run signoff/jorhat_fre.toml
+
+check-final: $(BUILD_DIR)/final.odb
+	DB=$< $(OPENROAD) scripts/check_layout.tcl
+
+check-clock: $(BUILD_DIR)/final.odb
+	status=0; for corner in ss tt ff; do DB=$< CORNER=$$corner $(OPENROAD) scripts/check_clock.tcl || status=1; done; exit $$status

@@ -478,6 +478,31 @@ item chains {
 # routing layers
 # The limits come from what read_design set, not from this file, so a change in flow/setup.tcl
 # shows here. M8 and M9 may carry only the supply nets.
+# threshold voltage
+# Fill, decap and taps are physical cells only, so they are not counted.
+item slvt {
+    set cells 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
+            continue
+        }
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    if {!$cells} {
+        error "no standard cells"
+    }
+    set percent [expr {100.0 * $slvt / $cells}]
+    if {$percent > 25} {
+        flaw [format "%d of %d cells (%.1f%%) are SLVT, above 25%%" $slvt $cells $percent]
+    }
+    format "%d of %d cells (%.2f%%) are SLVT, at most 25%%" $slvt $cells $percent
+}
+
 item routing {
     if {![llength [$block getTrackGrids]]} {
         error "no routing tracks, so the flow's layer range was not applied"

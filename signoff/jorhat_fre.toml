@@ -65,6 +65,22 @@ command = "db=build/faults/damaged.odb; test -f $db || db=build/jorhat_fre/place
 says = "not flush with a core edge"
 needs = ["build/jorhat_fre/place.odb"]
 
+# a third of the cells swapped to SLVT
+[[fault]]
+name = "slvt_share"
+build = "openroad -exit -no_init tests/faults/slvt_swap.tcl"
+command = "db=build/faults/slvt_swap.odb; test -f $db || db=build/jorhat_fre/place.odb; env DB=$db openroad -exit -no_init scripts/check_layout.tcl"
+says = "are SLVT, above 25%"
+needs = ["build/jorhat_fre/place.odb"]
+
+# a register clocked straight from the clock port, outside the tree
+[[fault]]
+name = "clock_root_sink"
+build = "openroad -exit -no_init tests/faults/clock_root_sink.tcl"
+command = "db=build/faults/clock_root_sink.odb; test -f $db || db=build/jorhat_fre/final.odb; env DB=$db CORNER=ss openroad -exit -no_init scripts/check_clock.tcl"
+says = ": FAIL"
+needs = ["build/jorhat_fre/final.odb"]
+
 # power and drop come from a window inside odd lines, where both chroma predictors run,
 # because on an 8K odd line the load lasts far longer than on-die decoupling can average
 [power]
