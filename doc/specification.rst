@@ -293,8 +293,10 @@ line length, gaps, frame position or register contents. The SoC's timing
 generator delays sync and metadata by this constant, so it is fixed.
 
 Stage ``n`` below is the register that holds a beat's data after ``n`` rising
-edges. The logic of each predictor sits in the earliest stages, and the stages
-after it hold the prediction until stage 13.
+edges. The predictors spread their arithmetic over stages 6 to 13, so that no
+stage contains a whole multiplier. Product terms are formed as radix-4 Booth
+rows reduced to a carry-save pair and resolved to binary in the next stage.
+Carry-save rows cross stage boundaries at full width.
 
 .. list-table::
    :header-rows: 1
@@ -315,19 +317,28 @@ after it hold the prediction until stage 13.
      - 2x2 average, lane select
      - piece index
    * - 6
-     - product terms ``t4``, ``t5``, ``t6``
-     - ``x2``
+     - Booth rows of ``t4``, ``t5`` and ``t6``, each reduced to a carry-save pair
+     - Booth rows of ``x * x`` reduced to a carry-save pair
    * - 7
-     - product term ``t7``, terms held for the pair's two cycles
-     - ``a1 * x`` and ``a2 * x2`` in one carry-save tree
+     - final add of ``t4``, ``t5`` and ``t6``
+     - final add of ``x2``
    * - 8
-     - the seven coefficient products in one carry-save tree of radix-4 Booth rows
-     - round, clip
+     - Booth rows of ``t7`` reduced to a carry-save pair
+     - Booth rows of ``a1 * x`` and ``a2 * x2`` reduced to four carry-save rows
    * - 9
-     - constant, final add, round, clip (Cb); Cr follows one cycle later
+     - final add of ``t7``, the seven terms held for the pair's two cycles
+     - ``a0`` and the rounding half added, reduced to a carry-save pair
+   * - 10
+     - Booth rows of the seven coefficient products reduced to six carry-save rows
+     - final add
+   * - 11
+     - ``c0`` and the rounding half added, reduced to a carry-save pair
+     - clip
+   * - 12
+     - final add
      - held
-   * - 10 to 13
-     - held
+   * - 13
+     - clip
      - held
    * - 14 to 16
      - residual and quantizer
@@ -340,10 +351,12 @@ after it hold the prediction until stage 13.
      - output register
 
 Chroma pair ``k`` of an odd line (the pair of beat ``k``) goes to chroma lane
-``k mod LANES``. The lane predicts Cb with the Cb bank in the cycle after the
-pair reaches it and Cr with the Cr bank in the next cycle, selected by a phase
-bit. The base layer is ready at stage 4 and is carried to the east edge through
-the same number of stages. The HDR samples are delayed to the residual stage.
+``k mod LANES``. While the pair's terms are held at stage 9, the lane forms
+the coefficient products of Cb with the Cb bank in the first cycle and those
+of Cr with the Cr bank in the second, selected by a phase bit that travels
+with the rows to stage 13. The base layer is ready at stage 4 and is carried
+to the east edge through the same number of stages. The HDR samples are
+delayed to the residual stage.
 
 Frames
 ======

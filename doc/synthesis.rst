@@ -42,9 +42,10 @@ Mapping
 Area and cell count
 ===================
 
-The figures below are for revision ``aa935a4`` with the histogram, CDF,
-reshaper and chroma scaler units taken from the working tree before their
-first commit. Cells exclude the macros. Area is Liberty area in um².
+The figures below come from ``make synth`` and ``make synth-lanes1`` on
+revision ``186a87c`` with the predictors of the working tree, which spread
+their arithmetic over stages 6 to 13. The unit figures are for ``LANES`` = 2.
+Cells exclude the macros. Area is Liberty area in um².
 
 .. list-table::
    :header-rows: 1
@@ -56,18 +57,18 @@ first commit. Cells exclude the macros. Area is Liberty area in um².
      - Flops each
    * - ``fre_cdf``
      - 1
-     - 10,364
-     - 1,320
-     - 1,390
+     - 10,802
+     - 1,386
+     - 1,502
    * - ``fre_chroma_pred``
      - 2
-     - 7,531
-     - 966
-     - 261
+     - 7,947
+     - 1,054
+     - 614
    * - ``fre_regs``
      - 1
-     - 5,229
-     - 650
+     - 5,241
+     - 654
      - 1,040
    * - ``fre_shadow``
      - 1
@@ -76,9 +77,9 @@ first commit. Cells exclude the macros. Area is Liberty area in um².
      - 966
    * - ``fre_luma_pred``
      - 2
-     - 2,686
-     - 343
-     - 165
+     - 2,823
+     - 380
+     - 303
    * - ``fre_chroma_scale``
      - 1
      - 2,363
@@ -101,9 +102,9 @@ first commit. Cells exclude the macros. Area is Liberty area in um².
      - 684
    * - ``fre_hist``
      - 2
-     - 1,218
-     - 152
-     - 227
+     - 999 and 1,000
+     - 133 and 134
+     - 221
    * - ``fre_resq``
      - 4
      - 899
@@ -135,17 +136,24 @@ first commit. Cells exclude the macros. Area is Liberty area in um².
      - Macros
      - Macro area (um²)
    * - 2
-     - 53,152
-     - 6,909
-     - 6,962
+     - 54,276
+     - 7,192
+     - 8,044
      - 9
-     - 5,370
+     - 5,366
    * - 1
-     - 38,188
-     - 4,969
-     - 5,733
+     - 38,867
+     - 5,120
+     - 6,274
      - 6
      - 3,715
+
+On the unchanged revision, where each predictor did its arithmetic in the
+first stages and held the result to stage 13, ``make synth`` gave 53,137 cells
+and 7,062 flops at ``LANES`` = 2, with 7,531 cells and 261 flops in each
+chroma predictor and 2,686 cells and 165 flops in each luma predictor. The
+new stages add 353 flops to each chroma predictor and 138 to each luma
+predictor, mostly carry-save rows.
 
 About 18% of the cells are inverters behind the ``QN`` outputs of the flops
 and ``BUFx2`` cells on feedthroughs and fanout. Placement sizes the
@@ -199,7 +207,41 @@ pin loads count. The macros' inputs carry their real pin capacitance, and a
 gate that drives many of them shows here as a slow stage although repair will
 buffer it.
 
-At the revision above, 50 endpoints fail, all in the histogram:
+In the run above no endpoint fails:
+
+.. code-block:: text
+
+   worst setup slack 33 ps
+   total negative setup slack 0 ps
+
+The worst path starts at ``out_phase`` of the lane-1 chroma predictor, which
+selects the Cb or Cr settings and sample of the chroma quantizer at the top
+level, and ends in that quantizer's ``double`` register. It did not move with
+the predictors. The worst endpoints inside the predictors were taken with
+OpenSTA from the same netlist and constraints, and from the netlist of the
+unchanged revision. Both lanes give the same chroma figures, and the luma
+figures are for lane 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Unchanged predictors
+     - Predictors over stages 6 to 13
+   * - ``fre_chroma_pred``, worst
+     - 62 ps, stage-6 term products (``s6_t5``)
+     - 154 ps, stage-10 coefficient rows (``s10_parts``)
+   * - ``fre_chroma_pred``, coefficient sum
+     - 84 ps, one stage (``s8_sum``)
+     - 154, 408 and 290 ps over stages 10, 11 and 12
+   * - ``fre_luma_pred``, worst
+     - 155 ps, stage-5 piece index (``s5_piece``)
+     - 168 ps, the same path
+   * - ``fre_luma_pred``, product sum
+     - 156 ps, one stage (``s7_sum``)
+     - 208 and 376 ps over stages 8 and 9
+
+At revision ``aa935a4``, 50 endpoints fail, all in the histogram:
 
 .. code-block:: text
 
@@ -233,7 +275,7 @@ the carry of the increment as a lookahead over 4-bit groups.
 An earlier state of the same units also showed the CDF builder's write mask
 into the regfiles (one gate driving 32 mask pins, 160 fF), the histogram read
 into the builder's accumulation (-239 ps) and the builder's cumulative sum
-(-119 ps). None of these fails at the revision above.
+(-119 ps). None of these fails at revision ``aa935a4``.
 
 Not covered
 ===========

@@ -19,13 +19,14 @@ module fre_chroma_pred (
     localparam int M = 16;
     localparam int DIGITS = 6;
     localparam int ROWS = 7 * DIGITS;
+    localparam int PARTS = 6;
 
-    logic [13:6] valid;
-    logic [13:8] phase;
-    logic        bank_select;
-    logic        pipe_enable;
-    logic        gclk;
-    logic        term_clk;
+    logic [13:6]  valid;
+    logic [13:10] phase;
+    logic         bank_select;
+    logic         pipe_enable;
+    logic         gclk;
+    logic         term_clk;
 
     // valid and phase pipeline
     always_ff @(posedge clk) begin
@@ -35,12 +36,12 @@ module fre_chroma_pred (
             bank_select <= 1'b0;
         end else begin
             valid[6] <= in_valid;
-            valid[7] <= valid[6];
-            bank_select <= valid[7];
-            valid[8] <= valid[7] | bank_select;
-            phase[8] <= bank_select;
-            valid[13:9] <= valid[12:8];
-            phase[13:9] <= phase[12:8];
+            valid[9:7] <= valid[8:6];
+            bank_select <= valid[9];
+            valid[10] <= valid[9] | bank_select;
+            phase[10] <= bank_select;
+            valid[13:11] <= valid[12:10];
+            phase[13:11] <= phase[12:10];
         end
     end
 
@@ -57,26 +58,43 @@ module fre_chroma_pred (
         .gclk    (gclk)
     );
 
-    // the terms stay at stage 7 for both cycles of the pair
+    // the terms stay at stage 9 for both cycles of the pair
     fre_icg u_icg_terms (
         .clk     (clk),
-        .en      (valid[6]),
+        .en      (valid[8]),
         .scan_en (scan_en),
         .gclk    (term_clk)
     );
 
-    // stage 6: terms t4, t5 and t6, stage 7: t7
+    // term registers
     localparam int TERMS = 4;
+    localparam int TERM_M = 11;
+    localparam int TERM_WIDTH = 20;
+    localparam int TERM_SPANS = 5;
 
-    logic [TERMS-1:0][9:0] term_a;
-    logic [TERMS-1:0][9:0] term_b;
-    logic [TERMS-1:0][9:0] term_product;
-    logic [9:0]            s6_y;
-    logic [9:0]            s6_cb;
-    logic [9:0]            s6_cr;
-    logic [9:0]            s6_t4;
-    logic [9:0]            s6_t5;
-    logic [9:0]            s6_t6;
+    logic [9:0]                      s6_y;
+    logic [9:0]                      s6_cb;
+    logic [9:0]                      s6_cr;
+    logic [2:0][1:0][TERM_WIDTH-1:0] s6_term_pair;
+    logic [9:0]                      s7_y;
+    logic [9:0]                      s7_cb;
+    logic [9:0]                      s7_cr;
+    logic [9:0]                      s7_t4;
+    logic [9:0]                      s7_t5;
+    logic [9:0]                      s7_t6;
+    logic [9:0]                      s8_y;
+    logic [9:0]                      s8_cb;
+    logic [9:0]                      s8_cr;
+    logic [9:0]                      s8_t4;
+    logic [9:0]                      s8_t5;
+    logic [9:0]                      s8_t6;
+    logic [1:0][TERM_WIDTH-1:0]      s8_t7_pair;
+    logic [7:1][9:0]                 s9_term;
+
+    // stage 6: Booth rows of t4, t5 and t6, stage 8: the same for t7
+    logic [TERMS-1:0][9:0]                 term_a;
+    logic [TERMS-1:0][9:0]                 term_b;
+    logic [TERMS-1:0][1:0][TERM_WIDTH-1:0] term_pair;
 
     assign term_a[0] = in_cb;
     assign term_b[0] = in_y;
@@ -84,20 +102,12 @@ module fre_chroma_pred (
     assign term_b[1] = in_y;
     assign term_a[2] = in_cr;
     assign term_b[2] = in_cb;
-    assign term_a[3] = s6_cr;
-    assign term_b[3] = s6_t4;
+    assign term_a[3] = s7_cr;
+    assign term_b[3] = s7_t4;
 
     // term products (a * b) >> 10 of 10-bit operands, Booth rows of a with
-    // the radix-4 digits of b, three carry-save levels and a Kogge-Stone add
-    //
-    // the arithmetic is written out in each unit rather than in shared
-    // submodules, because synthesis keeps the hierarchy and constant row bits
-    // would not fold across a module boundary
-    localparam int TERM_M = 11;
-    localparam int TERM_WIDTH = 20;
-    localparam int TERM_LEVELS = 3;
-    localparam int TERM_SPANS = 5;
-
+    // the radix-4 digits of b to a carry-save pair in one stage, resolved by a
+    // Kogge-Stone add in the next
     function automatic logic [TERM_WIDTH-1:0] term_bias();
         logic [TERM_WIDTH-1:0] total;
         total = '0;
@@ -112,17 +122,14 @@ module fre_chroma_pred (
     localparam logic [TERM_WIDTH-1:0] TERM_BIAS_HIGH = term_bias() & ~((TERM_WIDTH'(1) << (TERM_M + 3)) - TERM_WIDTH'(1));
 
     for (genvar t = 0; t < TERMS; t++) begin : term
-        logic [TERM_M:0]                       single;
-        logic [TERM_M:0]                       double;
-        logic [12:0]                           padded;
-        logic [DIGITS-1:0]                     neg;
-        logic [DIGITS-1:0]                     one;
-        logic [DIGITS-1:0]                     two;
-        logic [DIGITS-1:0][TERM_M:0]           partial;
-        logic [DIGITS-1:0][TERM_WIDTH-1:0]     tree [TERM_LEVELS+1];
-        logic [TERM_SPANS:0][TERM_WIDTH-1:0]   group_generate;
-        logic [TERM_SPANS-1:0][TERM_WIDTH-1:0] group_propagate;
-        logic [TERM_WIDTH-1:0]                 total;
+        logic [TERM_M:0]                   single;
+        logic [TERM_M:0]                   double;
+        logic [12:0]                       padded;
+        logic [DIGITS-1:0]                 neg;
+        logic [DIGITS-1:0]                 one;
+        logic [DIGITS-1:0]                 two;
+        logic [DIGITS-1:0][TERM_M:0]       partial;
+        logic [DIGITS-1:0][TERM_WIDTH-1:0] partial_rows;
 
         assign single = {2'b00, term_a[t]};
         assign double = {1'b0, term_a[t], 1'b0};
@@ -135,42 +142,45 @@ module fre_chroma_pred (
             assign partial[j] = (({(TERM_M+1){one[j]}} & single) | ({(TERM_M+1){two[j]}} & double)) ^ {(TERM_M+1){neg[j]}};
         end
 
-        assign tree[0][0] = TERM_WIDTH'({~partial[0][TERM_M], partial[0][TERM_M], partial[0][TERM_M], partial[0][TERM_M-1:0]}) | TERM_BIAS_HIGH;
+        assign partial_rows[0] = TERM_WIDTH'({~partial[0][TERM_M], partial[0][TERM_M], partial[0][TERM_M], partial[0][TERM_M-1:0]}) | TERM_BIAS_HIGH;
 
         for (genvar j = 1; j < DIGITS; j++) begin : row
-            assign tree[0][j] = (TERM_WIDTH'({~partial[j][TERM_M], partial[j][TERM_M-1:0]}) << (2 * j))
-                              | (TERM_WIDTH'(neg[j-1]) << (2 * j - 2));
+            assign partial_rows[j] = (TERM_WIDTH'({~partial[j][TERM_M], partial[j][TERM_M-1:0]}) << (2 * j))
+                                   | (TERM_WIDTH'(neg[j-1]) << (2 * j - 2));
         end
 
-        // six rows to two: 6, 4, 3, 2
-        for (genvar l = 0; l < TERM_LEVELS; l++) begin : level
-            localparam int COUNT = (l == 0) ? 6 : (l == 1) ? 4 : 3;
-            localparam int GROUPS = COUNT / 3;
+        fre_carry_save #(
+            .ROWS  (DIGITS),
+            .LEFT  (2),
+            .WIDTH (TERM_WIDTH)
+        ) u_rows (
+            .rows_in  (partial_rows),
+            .rows_out (term_pair[t])
+        );
+    end
 
-            for (genvar g = 0; g < GROUPS; g++) begin : group
-                logic [TERM_WIDTH-1:0] a;
-                logic [TERM_WIDTH-1:0] b;
-                logic [TERM_WIDTH-1:0] c;
+    always_ff @(posedge gclk) begin
+        s6_y <= in_y;
+        s6_cb <= in_cb;
+        s6_cr <= in_cr;
+        s6_term_pair <= term_pair[2:0];
+    end
 
-                assign a = tree[l][3*g];
-                assign b = tree[l][3*g+1];
-                assign c = tree[l][3*g+2];
-                assign tree[l+1][2*g] = a ^ b ^ c;
-                assign tree[l+1][2*g+1] = {(a[TERM_WIDTH-2:0] & b[TERM_WIDTH-2:0]) | (a[TERM_WIDTH-2:0] & c[TERM_WIDTH-2:0]) | (b[TERM_WIDTH-2:0] & c[TERM_WIDTH-2:0]), 1'b0};
-            end
+    // stage 7: t4, t5 and t6 resolved, stage 9: t7
+    logic [TERMS-1:0][1:0][TERM_WIDTH-1:0] add_pair;
+    logic [TERMS-1:0][9:0]                 term_product;
 
-            for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : pass
-                assign tree[l+1][r-GROUPS] = tree[l][r];
-            end
+    assign add_pair[2:0] = s6_term_pair;
+    assign add_pair[3] = s8_t7_pair;
 
-            for (genvar r = COUNT - GROUPS; r < DIGITS; r++) begin : unused
-                assign tree[l+1][r] = '0;
-            end
-        end
+    // Kogge-Stone carry network, the low half only gives its carry
+    for (genvar t = 0; t < TERMS; t++) begin : term_add
+        logic [TERM_SPANS:0][TERM_WIDTH-1:0]   group_generate;
+        logic [TERM_SPANS-1:0][TERM_WIDTH-1:0] group_propagate;
+        logic [TERM_WIDTH-1:0]                 total;
 
-        // Kogge-Stone carry network, the low half only gives its carry
-        assign group_generate[0] = tree[TERM_LEVELS][0] & tree[TERM_LEVELS][1];
-        assign group_propagate[0] = tree[TERM_LEVELS][0] ^ tree[TERM_LEVELS][1];
+        assign group_generate[0] = add_pair[t][0] & add_pair[t][1];
+        assign group_propagate[0] = add_pair[t][0] ^ add_pair[t][1];
 
         for (genvar l = 0; l < TERM_SPANS; l++) begin : span
             for (genvar i = 0; i < TERM_WIDTH; i++) begin : position
@@ -195,27 +205,35 @@ module fre_chroma_pred (
     end
 
     always_ff @(posedge gclk) begin
-        s6_y <= in_y;
-        s6_cb <= in_cb;
-        s6_cr <= in_cr;
-        s6_t4 <= term_product[0];
-        s6_t5 <= term_product[1];
-        s6_t6 <= term_product[2];
+        s7_y <= s6_y;
+        s7_cb <= s6_cb;
+        s7_cr <= s6_cr;
+        s7_t4 <= term_product[0];
+        s7_t5 <= term_product[1];
+        s7_t6 <= term_product[2];
     end
 
-    logic [7:1][9:0] s7_term;
+    always_ff @(posedge gclk) begin
+        s8_y <= s7_y;
+        s8_cb <= s7_cb;
+        s8_cr <= s7_cr;
+        s8_t4 <= s7_t4;
+        s8_t5 <= s7_t5;
+        s8_t6 <= s7_t6;
+        s8_t7_pair <= term_pair[3];
+    end
 
     always_ff @(posedge term_clk) begin
-        s7_term[1] <= s6_y;
-        s7_term[2] <= s6_cb;
-        s7_term[3] <= s6_cr;
-        s7_term[4] <= s6_t4;
-        s7_term[5] <= s6_t5;
-        s7_term[6] <= s6_t6;
-        s7_term[7] <= term_product[3];
+        s9_term[1] <= s8_y;
+        s9_term[2] <= s8_cb;
+        s9_term[3] <= s8_cr;
+        s9_term[4] <= s8_t4;
+        s9_term[5] <= s8_t5;
+        s9_term[6] <= s8_t6;
+        s9_term[7] <= term_product[3];
     end
 
-    // stage 8: the seven coefficient products in one carry-save tree
+    // stage 10: Booth rows of the seven coefficient products, carry-save to six rows
 
     // each Booth row is sign-extended by inverting its sign bit, and the
     // constant that this leaves sits in the free top of row 0 of its product
@@ -230,7 +248,9 @@ module fre_chroma_pred (
 
     localparam logic [WIDTH-1:0] BIAS_HIGH = sign_bias() & ~((WIDTH'(1) << (M + 3)) - WIDTH'(1));
 
-    logic [ROWS-1:0][WIDTH-1:0] rows;
+    logic [ROWS-1:0][WIDTH-1:0]  product_rows;
+    logic [PARTS-1:0][WIDTH-1:0] product_parts;
+    logic [PARTS-1:0][WIDTH-1:0] s10_parts;
 
     for (genvar k = 1; k <= 7; k++) begin : product
         logic [M-1:0]           coefficient;
@@ -249,7 +269,7 @@ module fre_chroma_pred (
 
         // radix-4 Booth recoding of the term (Análisis de arquitecturas de multiplicadores digitales y su implementación en FPGA,
         // section 2.6.2), the top digit is 0 or +1
-        assign padded = {2'b00, s7_term[k], 1'b0};
+        assign padded = {2'b00, s9_term[k], 1'b0};
 
         for (genvar j = 0; j < DIGITS; j++) begin : digit
             assign neg[j] = padded[2*j+2] & ~(padded[2*j+1] & padded[2*j]);
@@ -260,106 +280,65 @@ module fre_chroma_pred (
 
         // partial-product rows, the correction bit of a negative digit sits
         // in the free position below the next row
-        assign rows[DIGITS*(k-1)] = WIDTH'({~partial[0][M], partial[0][M], partial[0][M], partial[0][M-1:0]}) | BIAS_HIGH;
+        assign product_rows[DIGITS*(k-1)] = WIDTH'({~partial[0][M], partial[0][M], partial[0][M], partial[0][M-1:0]}) | BIAS_HIGH;
 
         for (genvar j = 1; j < DIGITS; j++) begin : row
-            assign rows[DIGITS*(k-1)+j] = (WIDTH'({~partial[j][M], partial[j][M-1:0]}) << (2 * j))
-                                        | (WIDTH'(neg[j-1]) << (2 * j - 2));
+            assign product_rows[DIGITS*(k-1)+j] = (WIDTH'({~partial[j][M], partial[j][M-1:0]}) << (2 * j))
+                                                | (WIDTH'(neg[j-1]) << (2 * j - 2));
         end
     end
 
     // carry-save reduction of the partial products (Análisis de arquitecturas de multiplicadores digitales y su implementación en FPGA,
-    // section 3.1), each level turns groups of three rows into two
-    function automatic int rows_at(int level);
-        int count;
-        count = ROWS;
-        for (int l = 0; l < level; l++) begin
-            count = count - count / 3;
-        end
-        return count;
-    endfunction
-
-    function automatic int level_count();
-        int count;
-        int levels;
-        count = ROWS;
-        levels = 0;
-        while (count > 2) begin
-            count = count - count / 3;
-            levels = levels + 1;
-        end
-        return levels;
-    endfunction
-
-    localparam int LEVELS = level_count();
-
-    logic [ROWS-1:0][WIDTH-1:0] tree [LEVELS+1];
-
-    assign tree[0] = rows;
-
-    for (genvar l = 0; l < LEVELS; l++) begin : level
-        localparam int COUNT = rows_at(l);
-        localparam int GROUPS = COUNT / 3;
-
-        for (genvar g = 0; g < GROUPS; g++) begin : group
-            logic [WIDTH-1:0] a;
-            logic [WIDTH-1:0] b;
-            logic [WIDTH-1:0] c;
-
-            assign a = tree[l][3*g];
-            assign b = tree[l][3*g+1];
-            assign c = tree[l][3*g+2];
-            assign tree[l+1][2*g] = a ^ b ^ c;
-            assign tree[l+1][2*g+1] = {(a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]), 1'b0};
-        end
-
-        for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : pass
-            assign tree[l+1][r-GROUPS] = tree[l][r];
-        end
-
-        for (genvar r = COUNT - GROUPS; r < ROWS; r++) begin : unused
-            assign tree[l+1][r] = '0;
-        end
-    end
-
-    logic [WIDTH-1:0] s8_sum;
-    logic [WIDTH-1:0] s8_carry;
+    // section 3.1). The rows stay in carry-save form across the stage
+    // boundaries, because a carry-save row cannot be truncated exactly.
+    fre_carry_save #(
+        .ROWS  (ROWS),
+        .LEFT  (PARTS),
+        .WIDTH (WIDTH)
+    ) u_products (
+        .rows_in  (product_rows),
+        .rows_out (product_parts)
+    );
 
     always_ff @(posedge gclk) begin
-        s8_sum <= tree[LEVELS][0];
-        s8_carry <= tree[LEVELS][1];
+        s10_parts <= product_parts;
     end
 
-    // stage 9: constant, rounding, final add and clip
-    logic [23:0]      c0;
-    logic [WIDTH-1:0] addend;
-    logic [WIDTH-1:0] merged_sum;
-    logic [WIDTH-1:0] merged_carry;
-    logic [WIDTH-1:0] final_sum;
-    logic [WIDTH-1:0] final_carry;
+    // stage 11: constant and rounding, carry-save to a pair
+    logic [23:0]                 c0;
+    logic [PARTS+1:0][WIDTH-1:0] sum_rows;
+    logic [1:0][WIDTH-1:0]       sum_pair;
+    logic [1:0][WIDTH-1:0]       s11_pair;
 
-    assign c0 = phase[8] ? cr_c0 : cb_c0;
-    assign addend = {{(WIDTH-24){c0[23]}}, c0};
-
-    assign merged_sum = s8_sum ^ s8_carry ^ addend;
-    assign merged_carry = {(s8_sum[WIDTH-2:0] & s8_carry[WIDTH-2:0]) | (s8_sum[WIDTH-2:0] & addend[WIDTH-2:0]) | (s8_carry[WIDTH-2:0] & addend[WIDTH-2:0]), 1'b0};
-
-    // half of the dropped weight (2048) goes in as a third row
+    // half of the dropped weight (2048) goes in as a row of its own
     localparam logic [WIDTH-1:0] ROUNDING = WIDTH'(2048);
 
-    assign final_sum = merged_sum ^ merged_carry ^ ROUNDING;
-    assign final_carry = {(merged_sum[WIDTH-2:0] & merged_carry[WIDTH-2:0]) | ((merged_sum[WIDTH-2:0] | merged_carry[WIDTH-2:0]) & ROUNDING[WIDTH-2:0]), 1'b0};
+    assign c0 = phase[10] ? cr_c0 : cb_c0;
+    assign sum_rows = {ROUNDING, {{(WIDTH-24){c0[23]}}, c0}, s10_parts};
 
-    // Kogge-Stone carry network
+    fre_carry_save #(
+        .ROWS  (PARTS + 2),
+        .LEFT  (2),
+        .WIDTH (WIDTH)
+    ) u_sum (
+        .rows_in  (sum_rows),
+        .rows_out (sum_pair)
+    );
+
+    always_ff @(posedge gclk) begin
+        s11_pair <= sum_pair;
+    end
+
+    // stage 12: final add, Kogge-Stone carry network
     localparam int SPANS = 5;
 
     logic [SPANS:0][WIDTH-1:0]   group_generate;
     logic [SPANS-1:0][WIDTH-1:0] group_propagate;
     logic [WIDTH-1:0]            total;
-    logic [11:0]                 pred;
+    logic [WIDTH-1:12]           s12_total;
 
-    assign group_generate[0] = final_sum & final_carry;
-    assign group_propagate[0] = final_sum ^ final_carry;
+    assign group_generate[0] = s11_pair[0] & s11_pair[1];
+    assign group_propagate[0] = s11_pair[0] ^ s11_pair[1];
 
     for (genvar l = 0; l < SPANS; l++) begin : span
         for (genvar i = 0; i < WIDTH; i++) begin : position
@@ -381,28 +360,19 @@ module fre_chroma_pred (
 
     assign total = group_propagate[0] ^ {group_generate[SPANS][WIDTH-2:0], 1'b0};
 
-    always_comb begin
-        if (total[WIDTH-1]) begin
-            pred = 12'd0;
-        end else if (|total[WIDTH-2:24]) begin
-            pred = 12'd4095;
-        end else begin
-            pred = total[23:12];
-        end
+    always_ff @(posedge gclk) begin
+        s12_total <= total[WIDTH-1:12];
     end
 
-    // stages 9 to 13
-    logic [11:0] s9_pred;
-    logic [11:0] s10_pred;
-    logic [11:0] s11_pred;
-    logic [11:0] s12_pred;
-
+    // stage 13: clip
     always_ff @(posedge gclk) begin
-        s9_pred <= pred;
-        s10_pred <= s9_pred;
-        s11_pred <= s10_pred;
-        s12_pred <= s11_pred;
-        out_pred <= s12_pred;
+        if (s12_total[WIDTH-1]) begin
+            out_pred <= 12'd0;
+        end else if (|s12_total[WIDTH-2:24]) begin
+            out_pred <= 12'd4095;
+        end else begin
+            out_pred <= s12_total[23:12];
+        end
     end
 
 endmodule

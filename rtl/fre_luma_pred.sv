@@ -11,7 +11,8 @@ module fre_luma_pred (
     localparam int WIDTH = 28;
     localparam int M = 16;
     localparam int DIGITS = 6;
-    localparam int ROWS = 2 * DIGITS + 1;
+    localparam int ROWS = 2 * DIGITS;
+    localparam int PARTS = 4;
 
     // stage 5: piece index, the number of pivots at or below x
     logic [7:1] above;
@@ -36,25 +37,9 @@ module fre_luma_pred (
         s5_piece <= count;
     end
 
-    // stage 6: x2
-    localparam int TERMS = 1;
-
-    logic [TERMS-1:0][9:0] term_a;
-    logic [TERMS-1:0][9:0] term_b;
-    logic [TERMS-1:0][9:0] term_product;
-
-    assign term_a[0] = s5_x;
-    assign term_b[0] = s5_x;
-
-    // term products (a * b) >> 10 of 10-bit operands, Booth rows of a with
-    // the radix-4 digits of b, three carry-save levels and a Kogge-Stone add
-    //
-    // the arithmetic is written out in each unit rather than in shared
-    // submodules, because synthesis keeps the hierarchy and constant row bits
-    // would not fold across a module boundary
+    // stage 6: Booth rows of x * x to a carry-save pair
     localparam int TERM_M = 11;
     localparam int TERM_WIDTH = 20;
-    localparam int TERM_LEVELS = 3;
     localparam int TERM_SPANS = 5;
 
     function automatic logic [TERM_WIDTH-1:0] term_bias();
@@ -70,94 +55,50 @@ module fre_luma_pred (
 
     localparam logic [TERM_WIDTH-1:0] TERM_BIAS_HIGH = term_bias() & ~((TERM_WIDTH'(1) << (TERM_M + 3)) - TERM_WIDTH'(1));
 
-    for (genvar t = 0; t < TERMS; t++) begin : term
-        logic [TERM_M:0]                       single;
-        logic [TERM_M:0]                       double;
-        logic [12:0]                           padded;
-        logic [DIGITS-1:0]                     neg;
-        logic [DIGITS-1:0]                     one;
-        logic [DIGITS-1:0]                     two;
-        logic [DIGITS-1:0][TERM_M:0]           partial;
-        logic [DIGITS-1:0][TERM_WIDTH-1:0]     tree [TERM_LEVELS+1];
-        logic [TERM_SPANS:0][TERM_WIDTH-1:0]   group_generate;
-        logic [TERM_SPANS-1:0][TERM_WIDTH-1:0] group_propagate;
-        logic [TERM_WIDTH-1:0]                 total;
+    logic [TERM_M:0]                   square_single;
+    logic [TERM_M:0]                   square_double;
+    logic [12:0]                       square_padded;
+    logic [DIGITS-1:0]                 square_neg;
+    logic [DIGITS-1:0]                 square_one;
+    logic [DIGITS-1:0]                 square_two;
+    logic [DIGITS-1:0][TERM_M:0]       square_partial;
+    logic [DIGITS-1:0][TERM_WIDTH-1:0] square_rows;
+    logic [1:0][TERM_WIDTH-1:0]        square_pair;
 
-        assign single = {2'b00, term_a[t]};
-        assign double = {1'b0, term_a[t], 1'b0};
-        assign padded = {2'b00, term_b[t], 1'b0};
+    assign square_single = {2'b00, s5_x};
+    assign square_double = {1'b0, s5_x, 1'b0};
+    assign square_padded = {2'b00, s5_x, 1'b0};
 
-        for (genvar j = 0; j < DIGITS; j++) begin : digit
-            assign neg[j] = padded[2*j+2] & ~(padded[2*j+1] & padded[2*j]);
-            assign one[j] = padded[2*j+1] ^ padded[2*j];
-            assign two[j] = padded[2*j+2] ? ~(padded[2*j+1] | padded[2*j]) : padded[2*j+1] & padded[2*j];
-            assign partial[j] = (({(TERM_M+1){one[j]}} & single) | ({(TERM_M+1){two[j]}} & double)) ^ {(TERM_M+1){neg[j]}};
-        end
-
-        assign tree[0][0] = TERM_WIDTH'({~partial[0][TERM_M], partial[0][TERM_M], partial[0][TERM_M], partial[0][TERM_M-1:0]}) | TERM_BIAS_HIGH;
-
-        for (genvar j = 1; j < DIGITS; j++) begin : row
-            assign tree[0][j] = (TERM_WIDTH'({~partial[j][TERM_M], partial[j][TERM_M-1:0]}) << (2 * j))
-                              | (TERM_WIDTH'(neg[j-1]) << (2 * j - 2));
-        end
-
-        // six rows to two: 6, 4, 3, 2
-        for (genvar l = 0; l < TERM_LEVELS; l++) begin : level
-            localparam int COUNT = (l == 0) ? 6 : (l == 1) ? 4 : 3;
-            localparam int GROUPS = COUNT / 3;
-
-            for (genvar g = 0; g < GROUPS; g++) begin : group
-                logic [TERM_WIDTH-1:0] a;
-                logic [TERM_WIDTH-1:0] b;
-                logic [TERM_WIDTH-1:0] c;
-
-                assign a = tree[l][3*g];
-                assign b = tree[l][3*g+1];
-                assign c = tree[l][3*g+2];
-                assign tree[l+1][2*g] = a ^ b ^ c;
-                assign tree[l+1][2*g+1] = {(a[TERM_WIDTH-2:0] & b[TERM_WIDTH-2:0]) | (a[TERM_WIDTH-2:0] & c[TERM_WIDTH-2:0]) | (b[TERM_WIDTH-2:0] & c[TERM_WIDTH-2:0]), 1'b0};
-            end
-
-            for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : pass
-                assign tree[l+1][r-GROUPS] = tree[l][r];
-            end
-
-            for (genvar r = COUNT - GROUPS; r < DIGITS; r++) begin : unused
-                assign tree[l+1][r] = '0;
-            end
-        end
-
-        // Kogge-Stone carry network, the low half only gives its carry
-        assign group_generate[0] = tree[TERM_LEVELS][0] & tree[TERM_LEVELS][1];
-        assign group_propagate[0] = tree[TERM_LEVELS][0] ^ tree[TERM_LEVELS][1];
-
-        for (genvar l = 0; l < TERM_SPANS; l++) begin : span
-            for (genvar i = 0; i < TERM_WIDTH; i++) begin : position
-                if (i >= (1 << l)) begin : merge
-                    assign group_generate[l+1][i] = group_generate[l][i] | (group_propagate[l][i] & group_generate[l][i-(1<<l)]);
-                end else begin : hold
-                    assign group_generate[l+1][i] = group_generate[l][i];
-                end
-
-                if (l < TERM_SPANS - 1) begin : next
-                    if (i >= (1 << l)) begin : merge
-                        assign group_propagate[l+1][i] = group_propagate[l][i] & group_propagate[l][i-(1<<l)];
-                    end else begin : hold
-                        assign group_propagate[l+1][i] = group_propagate[l][i];
-                    end
-                end
-            end
-        end
-
-        assign total = group_propagate[0] ^ {group_generate[TERM_SPANS][TERM_WIDTH-2:0], 1'b0};
-        assign term_product[t] = total[19:10];
+    for (genvar j = 0; j < DIGITS; j++) begin : square_digit
+        assign square_neg[j] = square_padded[2*j+2] & ~(square_padded[2*j+1] & square_padded[2*j]);
+        assign square_one[j] = square_padded[2*j+1] ^ square_padded[2*j];
+        assign square_two[j] = square_padded[2*j+2] ? ~(square_padded[2*j+1] | square_padded[2*j]) : square_padded[2*j+1] & square_padded[2*j];
+        assign square_partial[j] = (({(TERM_M+1){square_one[j]}} & square_single) | ({(TERM_M+1){square_two[j]}} & square_double))
+                                 ^ {(TERM_M+1){square_neg[j]}};
     end
 
+    assign square_rows[0] = TERM_WIDTH'({~square_partial[0][TERM_M], square_partial[0][TERM_M], square_partial[0][TERM_M], square_partial[0][TERM_M-1:0]})
+                          | TERM_BIAS_HIGH;
+
+    for (genvar j = 1; j < DIGITS; j++) begin : square_row
+        assign square_rows[j] = (TERM_WIDTH'({~square_partial[j][TERM_M], square_partial[j][TERM_M-1:0]}) << (2 * j))
+                              | (TERM_WIDTH'(square_neg[j-1]) << (2 * j - 2));
+    end
+
+    fre_carry_save #(
+        .ROWS  (DIGITS),
+        .LEFT  (2),
+        .WIDTH (TERM_WIDTH)
+    ) u_square (
+        .rows_in  (square_rows),
+        .rows_out (square_pair)
+    );
+
     // the piece is registered one-hot, so that each select is one register
-    logic [7:0] piece;
-    logic [9:0] s6_x;
-    logic [9:0] s6_x2;
-    logic [7:0] s6_piece;
+    logic [7:0]                 piece;
+    logic [9:0]                 s6_x;
+    logic [1:0][TERM_WIDTH-1:0] s6_square_pair;
+    logic [7:0]                 s6_piece;
 
     for (genvar i = 0; i < 8; i++) begin : decode
         assign piece[i] = s5_piece == 3'(i);
@@ -165,25 +106,59 @@ module fre_luma_pred (
 
     always_ff @(posedge clk) begin
         s6_x <= s5_x;
-        s6_x2 <= term_product[0];
+        s6_square_pair <= square_pair;
         s6_piece <= piece;
     end
 
-    // stage 7: a0 + a1 * x + a2 * x2 in one carry-save tree
+    // stage 7: x2 resolved, Kogge-Stone carry network whose low half only gives its carry
+    logic [TERM_SPANS:0][TERM_WIDTH-1:0]   square_generate;
+    logic [TERM_SPANS-1:0][TERM_WIDTH-1:0] square_propagate;
+    logic [TERM_WIDTH-1:0]                 square_total;
+    logic [9:0]                            s7_x;
+    logic [9:0]                            s7_x2;
+    logic [7:0]                            s7_piece;
+
+    assign square_generate[0] = s6_square_pair[0] & s6_square_pair[1];
+    assign square_propagate[0] = s6_square_pair[0] ^ s6_square_pair[1];
+
+    for (genvar l = 0; l < TERM_SPANS; l++) begin : square_span
+        for (genvar i = 0; i < TERM_WIDTH; i++) begin : position
+            if (i >= (1 << l)) begin : merge
+                assign square_generate[l+1][i] = square_generate[l][i] | (square_propagate[l][i] & square_generate[l][i-(1<<l)]);
+            end else begin : hold
+                assign square_generate[l+1][i] = square_generate[l][i];
+            end
+
+            if (l < TERM_SPANS - 1) begin : next
+                if (i >= (1 << l)) begin : merge
+                    assign square_propagate[l+1][i] = square_propagate[l][i] & square_propagate[l][i-(1<<l)];
+                end else begin : hold
+                    assign square_propagate[l+1][i] = square_propagate[l][i];
+                end
+            end
+        end
+    end
+
+    assign square_total = square_propagate[0] ^ {square_generate[TERM_SPANS][TERM_WIDTH-2:0], 1'b0};
+
+    always_ff @(posedge clk) begin
+        s7_x <= s6_x;
+        s7_x2 <= square_total[19:10];
+        s7_piece <= s6_piece;
+    end
+
+    // stage 8: a1 * x and a2 * x2, Booth rows to four carry-save rows
 
     // coefficients of the piece, selected by the one-hot index register
-    logic [23:0] a0;
     logic [15:0] a1;
     logic [15:0] a2;
 
     always_comb begin
-        a0 = '0;
         a1 = '0;
         a2 = '0;
         for (int i = 0; i < 8; i++) begin
-            a0 = a0 | (luma_a0[24*i+23 -: 24] & {24{s6_piece[i]}});
-            a1 = a1 | (luma_a1[16*i+15 -: 16] & {16{s6_piece[i]}});
-            a2 = a2 | (luma_a2[16*i+15 -: 16] & {16{s6_piece[i]}});
+            a1 = a1 | (luma_a1[16*i+15 -: 16] & {16{s7_piece[i]}});
+            a2 = a2 | (luma_a2[16*i+15 -: 16] & {16{s7_piece[i]}});
         end
     end
 
@@ -200,14 +175,17 @@ module fre_luma_pred (
 
     localparam logic [WIDTH-1:0] BIAS_HIGH = sign_bias() & ~((WIDTH'(1) << (M + 3)) - WIDTH'(1));
 
-    logic [1:0][M-1:0]          multiplicand;
-    logic [1:0][9:0]            multiplier;
-    logic [ROWS-1:0][WIDTH-1:0] rows;
+    logic [1:0][M-1:0]           multiplicand;
+    logic [1:0][9:0]             multiplier;
+    logic [ROWS-1:0][WIDTH-1:0]  product_rows;
+    logic [PARTS-1:0][WIDTH-1:0] product_parts;
+    logic [PARTS-1:0][WIDTH-1:0] s8_parts;
+    logic [7:0]                  s8_piece;
 
     assign multiplicand[0] = a1;
-    assign multiplier[0] = s6_x;
+    assign multiplier[0] = s7_x;
     assign multiplicand[1] = a2;
-    assign multiplier[1] = s6_x2;
+    assign multiplier[1] = s7_x2;
 
     for (genvar k = 0; k < 2; k++) begin : product
         logic [M:0]             single;
@@ -234,99 +212,72 @@ module fre_luma_pred (
 
         // partial-product rows, the correction bit of a negative digit sits
         // in the free position below the next row
-        assign rows[DIGITS*k] = WIDTH'({~partial[0][M], partial[0][M], partial[0][M], partial[0][M-1:0]}) | BIAS_HIGH;
+        assign product_rows[DIGITS*k] = WIDTH'({~partial[0][M], partial[0][M], partial[0][M], partial[0][M-1:0]}) | BIAS_HIGH;
 
         for (genvar j = 1; j < DIGITS; j++) begin : row
-            assign rows[DIGITS*k+j] = (WIDTH'({~partial[j][M], partial[j][M-1:0]}) << (2 * j))
-                                    | (WIDTH'(neg[j-1]) << (2 * j - 2));
+            assign product_rows[DIGITS*k+j] = (WIDTH'({~partial[j][M], partial[j][M-1:0]}) << (2 * j))
+                                            | (WIDTH'(neg[j-1]) << (2 * j - 2));
         end
     end
-
-    assign rows[ROWS-1] = {{(WIDTH-24){a0[23]}}, a0};
 
     // carry-save reduction of the partial products (Análisis de arquitecturas de multiplicadores digitales y su implementación en FPGA,
-    // section 3.1), each level turns groups of three rows into two
-    function automatic int rows_at(int level);
-        int count_at;
-        count_at = ROWS;
-        for (int l = 0; l < level; l++) begin
-            count_at = count_at - count_at / 3;
-        end
-        return count_at;
-    endfunction
-
-    function automatic int level_count();
-        int count_at;
-        int levels;
-        count_at = ROWS;
-        levels = 0;
-        while (count_at > 2) begin
-            count_at = count_at - count_at / 3;
-            levels = levels + 1;
-        end
-        return levels;
-    endfunction
-
-    localparam int LEVELS = level_count();
-
-    logic [ROWS-1:0][WIDTH-1:0] tree [LEVELS+1];
-
-    assign tree[0] = rows;
-
-    for (genvar l = 0; l < LEVELS; l++) begin : level
-        localparam int COUNT = rows_at(l);
-        localparam int GROUPS = COUNT / 3;
-
-        for (genvar g = 0; g < GROUPS; g++) begin : group
-            logic [WIDTH-1:0] a;
-            logic [WIDTH-1:0] b;
-            logic [WIDTH-1:0] c;
-
-            assign a = tree[l][3*g];
-            assign b = tree[l][3*g+1];
-            assign c = tree[l][3*g+2];
-            assign tree[l+1][2*g] = a ^ b ^ c;
-            assign tree[l+1][2*g+1] = {(a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]), 1'b0};
-        end
-
-        for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : pass
-            assign tree[l+1][r-GROUPS] = tree[l][r];
-        end
-
-        for (genvar r = COUNT - GROUPS; r < ROWS; r++) begin : unused
-            assign tree[l+1][r] = '0;
-        end
-    end
-
-    logic [WIDTH-1:0] s7_sum;
-    logic [WIDTH-1:0] s7_carry;
+    // section 3.1). The rows stay in carry-save form across the stage
+    // boundaries, because a carry-save row cannot be truncated exactly.
+    fre_carry_save #(
+        .ROWS  (ROWS),
+        .LEFT  (PARTS),
+        .WIDTH (WIDTH)
+    ) u_products (
+        .rows_in  (product_rows),
+        .rows_out (product_parts)
+    );
 
     always_ff @(posedge clk) begin
-        s7_sum <= tree[LEVELS][0];
-        s7_carry <= tree[LEVELS][1];
+        s8_parts <= product_parts;
+        s8_piece <= s7_piece;
     end
 
-    // stage 8: rounding, final add and clip
+    // stage 9: a0 and rounding, carry-save to a pair
+    logic [23:0]                 a0;
+    logic [PARTS+1:0][WIDTH-1:0] sum_rows;
+    logic [1:0][WIDTH-1:0]       sum_pair;
+    logic [1:0][WIDTH-1:0]       s9_pair;
 
-    // half of the dropped weight (2048) goes in as a third row
+    always_comb begin
+        a0 = '0;
+        for (int i = 0; i < 8; i++) begin
+            a0 = a0 | (luma_a0[24*i+23 -: 24] & {24{s8_piece[i]}});
+        end
+    end
+
+    // half of the dropped weight (2048) goes in as a row of its own
     localparam logic [WIDTH-1:0] ROUNDING = WIDTH'(2048);
 
-    logic [WIDTH-1:0] final_sum;
-    logic [WIDTH-1:0] final_carry;
+    assign sum_rows = {ROUNDING, {{(WIDTH-24){a0[23]}}, a0}, s8_parts};
 
-    assign final_sum = s7_sum ^ s7_carry ^ ROUNDING;
-    assign final_carry = {(s7_sum[WIDTH-2:0] & s7_carry[WIDTH-2:0]) | ((s7_sum[WIDTH-2:0] | s7_carry[WIDTH-2:0]) & ROUNDING[WIDTH-2:0]), 1'b0};
+    fre_carry_save #(
+        .ROWS  (PARTS + 2),
+        .LEFT  (2),
+        .WIDTH (WIDTH)
+    ) u_sum (
+        .rows_in  (sum_rows),
+        .rows_out (sum_pair)
+    );
 
-    // Kogge-Stone carry network
+    always_ff @(posedge clk) begin
+        s9_pair <= sum_pair;
+    end
+
+    // stage 10: final add, Kogge-Stone carry network
     localparam int SPANS = 5;
 
     logic [SPANS:0][WIDTH-1:0]   group_generate;
     logic [SPANS-1:0][WIDTH-1:0] group_propagate;
     logic [WIDTH-1:0]            total;
-    logic [11:0]                 pred;
+    logic [WIDTH-1:12]           s10_total;
 
-    assign group_generate[0] = final_sum & final_carry;
-    assign group_propagate[0] = final_sum ^ final_carry;
+    assign group_generate[0] = s9_pair[0] & s9_pair[1];
+    assign group_propagate[0] = s9_pair[0] ^ s9_pair[1];
 
     for (genvar l = 0; l < SPANS; l++) begin : span
         for (genvar i = 0; i < WIDTH; i++) begin : position
@@ -348,28 +299,25 @@ module fre_luma_pred (
 
     assign total = group_propagate[0] ^ {group_generate[SPANS][WIDTH-2:0], 1'b0};
 
-    always_comb begin
-        if (total[WIDTH-1]) begin
-            pred = 12'd0;
-        end else if (|total[WIDTH-2:24]) begin
-            pred = 12'd4095;
-        end else begin
-            pred = total[23:12];
-        end
+    always_ff @(posedge clk) begin
+        s10_total <= total[WIDTH-1:12];
     end
 
-    // stages 8 to 13
-    logic [11:0] s8_pred;
-    logic [11:0] s9_pred;
-    logic [11:0] s10_pred;
+    // stage 11: clip, stages 12 and 13: held
     logic [11:0] s11_pred;
     logic [11:0] s12_pred;
 
     always_ff @(posedge clk) begin
-        s8_pred <= pred;
-        s9_pred <= s8_pred;
-        s10_pred <= s9_pred;
-        s11_pred <= s10_pred;
+        if (s10_total[WIDTH-1]) begin
+            s11_pred <= 12'd0;
+        end else if (|s10_total[WIDTH-2:24]) begin
+            s11_pred <= 12'd4095;
+        end else begin
+            s11_pred <= s10_total[23:12];
+        end
+    end
+
+    always_ff @(posedge clk) begin
         s12_pred <= s11_pred;
         out_pred <= s12_pred;
     end
