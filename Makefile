@@ -5,7 +5,7 @@ export RTL_FILES
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: synth synth-lanes1 synth-timing floorplan pdn place cts grt route final gds views ir-early FORCE
+.PHONY: synth synth-lanes1 synth-timing floorplan pdn place clone cts grt route final gds views ir-early FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -13,6 +13,7 @@ synth-timing: $(BUILD_DIR)/synth_timing.txt
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.odb
+clone: $(BUILD_DIR)/clone.odb
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
@@ -70,8 +71,15 @@ $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.odb FORCE
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
 	$(call run,$(OPENROAD) flow/place.tcl,place)
 
-# clock tree trial
-$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb FORCE
+# register cloning of the predictors
+$(BUILD_DIR)/clone.stamp: $(BUILD_DIR)/place.odb FORCE
+	$(call stamp,flow/clone.tcl flow/setup.tcl constraints/func.sdc $<,)
+
+$(BUILD_DIR)/clone.odb: $(BUILD_DIR)/clone.stamp
+	$(call run,$(OPENROAD) flow/clone.tcl,clone)
+
+# clock tree, and repair on the built tree
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/clone.odb FORCE
 	$(call stamp,flow/cts.tcl flow/cts_repair.tcl flow/cts_report.tcl flow/setup.tcl constraints/func.sdc $<,SETUP_MARGIN HOLD_MARGIN)
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
@@ -160,3 +168,6 @@ check-final: $(BUILD_DIR)/final.odb
 
 check-clock: $(BUILD_DIR)/final.odb
 	status=0; for corner in ss tt ff; do DB=$< CORNER=$$corner $(OPENROAD) scripts/check_clock.tcl || status=1; done; exit $$status
+
+check-fanout: $(BUILD_DIR)/final.odb
+	DB=$< $(OPENROAD) scripts/check_fanout.tcl

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set build $::env(BUILD_DIR)
-read_design $build/place.odb
+read_design $build/clone.odb
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 

@@ -374,6 +374,20 @@ proc describe {origin} {
     }
 }
 
+# the register that a clone copies, so that a clone fed by another clone still reads as its original
+proc original_of {origin} {
+    lassign $origin kind what pin
+    if {$kind ne "pin"} {
+        return $origin
+    }
+    set name [$what getName]
+    regexp {^(.*)_clone\d+(\$.*)?$} $name -> stem suffix
+    if {[info exists stem]} {
+        set name $stem$suffix
+    }
+    return [list pin $name $pin]
+}
+
 item chains {
     set chains 8
     set flops {}
@@ -396,10 +410,30 @@ item chains {
         flaw "[flop_count $plain] without scan"
     }
 
+    # A register clone takes its original's scan input as well as its data, so it shifts the same bit
+    # and stays off the chain.
+    set names [dict create]
+    foreach inst $flops {
+        dict set names [$inst getName] $inst
+    }
+    set chained {}
+    set clones 0
+    foreach inst $flops {
+        if {[regexp {^(.*)_clone\d+(\$.*)?$} [$inst getName] -> stem suffix] && [dict exists $names $stem$suffix]} {
+            set original [dict get $names $stem$suffix]
+            if {[original_of [origin [[$inst findITerm SI] getNet]]] ne [original_of [origin [[$original findITerm SI] getNet]]]} {
+                flaw "clone [$inst getName] does not share its original's scan input"
+            }
+            incr clones
+        } else {
+            lappend chained $inst
+        }
+    }
+
     set next [dict create]
     set foreign 0
     set unenabled 0
-    foreach inst $flops {
+    foreach inst $chained {
         set from [origin [[$inst findITerm SI] getNet]]
         lassign $from kind what pin
         if {$kind eq "pin" && [string match SDFH* [[$what getMaster] getName]] && $pin eq "QN"} {
@@ -467,12 +501,12 @@ item chains {
     if {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
         flaw "more than $chains scan inputs"
     }
-    set off [expr {[llength $flops] - [dict size $on_chain]}]
+    set off [expr {[llength $chained] - [dict size $on_chain]}]
     if {$off} {
         flaw "[flop_count $off] on no chain"
     }
-    format "%d chains from scan_in to scan_out, %s flops, %d on pix_clk and %d on reg_clk" $chains \
-        [join $lengths +] [tcl::mathop::+ {*}[lrange $lengths 0 6]] [lindex $lengths 7]
+    format "%d chains from scan_in to scan_out, %s flops, %d on pix_clk and %d on reg_clk, %d register clones beside their originals" $chains \
+        [join $lengths +] [tcl::mathop::+ {*}[lrange $lengths 0 6]] [lindex $lengths 7] $clones
 }
 
 # routing layers

@@ -81,6 +81,14 @@ command = "db=build/faults/clock_root_sink.odb; test -f $db || db=build/jorhat_f
 says = ": FAIL"
 needs = ["build/jorhat_fre/final.odb"]
 
+# the clones of the most cloned predictor register merged back into it
+[[fault]]
+name = "merged_clones"
+build = "openroad -exit -no_init tests/faults/merge_clones.tcl"
+command = "db=build/faults/fanout.odb; test -f $db || db=build/jorhat_fre/clone.odb; env DB=$db openroad -exit -no_init scripts/check_fanout.tcl"
+says = "over: "
+needs = ["build/jorhat_fre/clone.odb"]
+
 # power and drop come from a window inside odd lines, where both chroma predictors run,
 # because on an 8K odd line the load lasts far longer than on-die decoupling can average
 [power]
