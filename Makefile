@@ -149,7 +149,7 @@ early: $(BUILD_DIR)/place.odb
 	signoff run signoff/jorhat_fre.toml --early $(BUILD_DIR)/place.odb
 
 # what CI runs on every landing
-ci: check-cases bench place early check-layout
+ci: check-cases bench xprop place early check-layout
 
 # floorplan and scan targets held on the placed database
 .PHONY: check-layout
@@ -157,8 +157,8 @@ check-layout: $(BUILD_DIR)/place.odb
 	DB=$< $(OPENROAD) scripts/check_layout.tcl
 
 # sign-off: the command with every check, then the project's own checks. make -k runs them all.
-.PHONY: signoff signoff-run check-final check-clock check-fanout
-signoff: signoff-run check-final check-clock check-fanout views
+.PHONY: signoff signoff-run check-final check-clock check-fanout scan-shift xprop xprop-gates
+signoff: signoff-run check-final check-clock check-fanout scan-shift xprop xprop-gates views
 
 signoff-run: $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
 	signoff run signoff/jorhat_fre.toml
@@ -171,3 +171,12 @@ check-clock: $(BUILD_DIR)/final.odb
 
 check-fanout: $(BUILD_DIR)/final.odb
 	DB=$< $(OPENROAD) scripts/check_fanout.tcl
+
+scan-shift: $(BUILD_DIR)/final.odb
+	python3 scripts/scan_shift.py $(BUILD_DIR)/final.v
+
+xprop:
+	python3 scripts/xprop.py
+
+xprop-gates: $(BUILD_DIR)/final.odb
+	python3 scripts/xprop.py --netlist $(BUILD_DIR)/final.v

@@ -89,6 +89,35 @@ command = "db=build/faults/fanout.odb; test -f $db || db=build/jorhat_fre/clone.
 says = "over: "
 needs = ["build/jorhat_fre/clone.odb"]
 
+# scan chains on the final netlist: one scan enable tied low, two scan inputs swapped
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/faults/break_scan_chain.py build/jorhat_fre/final.v build/faults/scan_enable.v --how enable"
+command = "v=build/faults/scan_enable.v; test -f $v || v=build/jorhat_fre/final.v; python3 scripts/scan_shift.py $v"
+says = "scan shift: 8 chains, 7 passed, 1 failed"
+needs = ["build/jorhat_fre/final.v"]
+
+[[fault]]
+name = "scan_inputs_swapped"
+build = "python3 tests/faults/break_scan_chain.py build/jorhat_fre/final.v build/faults/scan_swap.v --how swap"
+command = "v=build/faults/scan_swap.v; test -f $v || v=build/jorhat_fre/final.v; python3 scripts/scan_shift.py $v"
+says = "scan flops on no chain"
+needs = ["build/jorhat_fre/final.v"]
+
+# the pixel reset cut, in the RTL and in the final netlist
+[[fault]]
+name = "pix_reset_cut_rtl"
+patch = "tests/faults/pix_reset_cut.patch"
+command = "python3 scripts/xprop.py"
+says = "unknown: m_bl_tdata"
+
+[[fault]]
+name = "pix_reset_cut_gates"
+build = "python3 tests/faults/cut_pix_reset.py build/jorhat_fre/final.v build/faults/pix_reset_cut.v"
+command = "v=build/faults/pix_reset_cut.v; test -f $v || v=build/jorhat_fre/final.v; python3 scripts/xprop.py --netlist $v"
+says = "unknown: m_bl_tvalid"
+needs = ["build/jorhat_fre/final.v"]
+
 # power and drop come from a window inside odd lines, where both chroma predictors run,
 # because on an 8K odd line the load lasts far longer than on-die decoupling can average
 [power]
