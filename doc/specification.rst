@@ -376,6 +376,9 @@ lines). Beats after that are ignored until the next start of frame.
 A beat with ``tuser`` high during a frame starts a new frame. The frame it cuts
 short is truncated. A line may have from 1 to 3,840 beats, and beats and lines
 may follow each other with any gaps, none included. There is no backpressure.
+A longer line is outside this specification. The beat count saturates at
+4,095, so the rules above hold for its first 4,095 beats, and the outputs of
+later beats of an odd line are not defined.
 
 Histogram frames
 ----------------

@@ -15,6 +15,6 @@ gds=""
 for vt in L R SL; do
   gds="$gds $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds"
 done
-klayout -zz -rd design_name=jorhat_fre -rd in_def="$build/final.def" -rd in_files="$gds" \
+GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=jorhat_fre -rd in_def="$build/final.def" -rd in_files="$gds" \
   -rd seal_file="" -rd out_file="$build/final.gds" -rd tech_file="$build/klayout.lyt" \
-  -rd layer_map="" -rd allow_empty='fake.*' -r "$FLOW_HOME/util/def2stream.py"
+  -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py"

@@ -240,6 +240,12 @@ BUSY_CLEAR_EARLY_PS = 10000
 BUSY_CLEAR_LATE_PS = 60000
 STATUS_AGE_PS = 13000
 RESERVE_WINDOW = 25
+# The pixel side holds its acknowledge at least this long after a copy, because the
+# request falls only two register edges after the synchronized acknowledge rises.
+ACK_HOLD_PS = 8000
+# Bound from the restart of a stopped pixel clock until the register side has
+# seen the acknowledge fall and may raise its next request.
+ACK_RETURN_PS = 24000
 
 WAIT_PIX = 1
 WRITE = 2
@@ -255,6 +261,7 @@ class Scenario:
         self.pix_start_ps = int(round(pix_start_ns * 1000))
         self.beats = []
         self.pix_reset = set()
+        self.pix_hold = set()
         self.reg_reset = set()
         self.window = set()
         self.ops = []
@@ -281,6 +288,17 @@ class Scenario:
     def assert_pix_reset(self, start, cycles):
         assert cycles >= 3
         self.pix_reset.update(range(start, start + cycles))
+
+    def hold_pix_clock(self, start, cycles):
+        """Stops pix_clk: no rising edge ends cycles `start` to `start + cycles - 1`."""
+        self.extend_to(start + cycles)
+        self.pix_hold.update(range(start, start + cycles))
+
+    def resume_time(self, cycle):
+        """Time at which pix_clk runs again after the hold that covers `cycle`."""
+        while cycle in self.pix_hold:
+            cycle += 1
+        return self.drive_time(cycle)
 
     def assert_reg_reset(self, start, cycles, in_flight=False):
         """Holds reg_rst_n low; `in_flight` allows the next access to meet the reset."""
@@ -411,6 +429,7 @@ class Model:
     def run(self):
         self.result = Result(self.sc.now)
         self.reg_resets = self._spans(self.sc.reg_reset)
+        self.pix_holds = self._spans(self.sc.pix_hold)
         self._plan_commits()
         self._pixels()
         self._registers()
@@ -440,6 +459,12 @@ class Model:
                 assert not missing, (sc.name, 'commit of unwritten staging registers', missing)
                 arrive_lo = sc.cycle_of(op['lo'] + REG_PERIOD_PS) + 1
                 arrive_hi = max(40, sc.cycle_of(op['hi'] + REQUEST_LATE_PS) + 4)
+                # a request can't cross while pix_clk is stopped, nor rise before an
+                # acknowledge that the stop left high has fallen
+                for first, _ in self.pix_holds:
+                    resume = sc.resume_time(first)
+                    if sc.drive_time(first) <= op['hi'] + REQUEST_LATE_PS and op['lo'] < resume + ACK_RETURN_PS:
+                        arrive_hi = max(arrive_hi, sc.cycle_of(resume + ACK_RETURN_PS + REQUEST_LATE_PS) + 4)
                 commit = _Commit(index, Coefficients(staging), op, arrive_lo, arrive_hi, op['ambiguous'])
                 for start, _ in self.reg_resets:
                     t = sc.drive_time(start)
@@ -480,6 +505,14 @@ class Model:
                 active.append(c)
             beat = sc.beats[t]
             sof_here = beat is not None and beat[0] and beat[1]
+
+            if t in sc.pix_hold:
+                assert t not in sc.pix_reset and beat is None, (sc.name, t, 'beat or pixel reset while pix_clk is held')
+                assert t > release + STARTUP_CYCLES and frame is None and hist_state == 'clear', (
+                    sc.name, t, 'pix_clk held while the pixel domain has work')
+                assert t - last_accept > LATENCY + 1, (sc.name, t, 'pix_clk held with beats in the pipeline')
+                res.status[t] = self._freeze(status)
+                continue
 
             if t in sc.pix_reset:
                 if not in_reset:
@@ -654,6 +687,14 @@ class Model:
                 clear_lo = max(op['lo'] + BUSY_HOLD_PS, sc.pix_edge(c.copy_lo) + BUSY_CLEAR_EARLY_PS)
             if c.copy_hi is not None:
                 clear_hi = sc.pix_edge(c.copy_hi) + BUSY_CLEAR_LATE_PS
+            # a stopped pix_clk holds the acknowledge, and BUSY with it
+            for first, _ in self.pix_holds:
+                stop = sc.drive_time(first)
+                resume = sc.resume_time(first)
+                if c.copy_hi is not None and c.copy_hi < first and stop <= sc.pix_edge(c.copy_lo) + ACK_HOLD_PS:
+                    clear_lo = max(clear_lo, resume)
+                if stop <= clear_hi:
+                    clear_hi = max(clear_hi, resume + BUSY_CLEAR_LATE_PS)
             if c.reserve:
                 clear_hi = float('inf')
                 if c.reserve_until is not None:

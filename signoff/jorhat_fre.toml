@@ -23,6 +23,22 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# coverage: points that no legal input reaches
+[[coverage.exclude]]
+module = "fre_cdf"
+text = ["default: begin"]
+reason = "the state register holds only the six codes of state_t: it is loaded from them alone and reset to STARTUP"
+
+[[coverage.exclude]]
+module = "fre_cdf"
+text = ["else if (elapsed == 11'd21)"]
+reason = "WAIT ends without a build only for a frame of no counted beats, and a counted frame holds at least its start-of-frame beat; the count wraps to 0 only beyond the largest legal frame of 8,192 lines of 3,840 beats"
+
+[[coverage.exclude]]
+module = "fre_regs"
+text = ["default: ;"]
+reason = "staging_addr admits only mapped staging addresses, and every one outside the table groups is an item of the outer case"
+
 # scan is stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }

@@ -18,6 +18,7 @@ module jorhat_fre_tb;
   localparam int EXPECT = 6;
   localparam int ALTERNATIVE = 7;
   localparam int WINDOW = 8;
+  localparam int HOLD = 9;
 
   // register op kinds
   localparam int OP_END = 0;
@@ -27,6 +28,8 @@ module jorhat_fre_tb;
   localparam int OP_WAIT_RESET = 4;
 
   logic pix_clk = 1'b0;
+  logic pix_slot = 1'b0;
+  logic pix_hold = 1'b0;
   logic reg_clk = 1'b0;
   logic pix_rst_n = 1'b0;
   logic reg_rst_n;
@@ -233,14 +236,18 @@ module jorhat_fre_tb;
   end
 
   // clocks
+  // the bench steps through pixel cycles on pix_slot, which keeps running while
+  // pix_clk is held low, so that resets and register ops stay on schedule
 
   initial begin
     wait (loaded);
     #(pix_start_ps / 1000.0);
     forever begin
       #((period_ps - period_ps / 2) / 1000.0);
-      pix_clk = 1'b1;
+      pix_slot = 1'b1;
+      pix_clk = !pix_hold;
       #((period_ps / 2) / 1000.0);
+      pix_slot = 1'b0;
       pix_clk = 1'b0;
     end
   end
@@ -273,6 +280,7 @@ module jorhat_fre_tb;
     s_hdr_tdata = word[VALID] ? word[59:12] : pix_junk[63:16];
     pix_rst_n = !word[PIX_RESET];
     reg_reset_hold = word[REG_RESET];
+    pix_hold = word[HOLD];
   endtask
 
   task automatic compare(input int cycle, input string what, input logic [63:0] expected, input logic [63:0] got);
@@ -376,10 +384,10 @@ module jorhat_fre_tb;
     wait (loaded);
     drive_pix(0);
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      @(posedge pix_clk);
+      @(posedge pix_slot);
       check_pix(cycle);
       pix_now = cycle + 1;
-      @(negedge pix_clk);
+      @(negedge pix_slot);
       drive_pix(cycle + 1);
     end
     pix_done = 1'b1;
