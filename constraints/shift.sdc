@@ -48,15 +48,16 @@ set_output_delay {*}$reg_outside -max 2500 [get_ports {scan_out[7]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[7]}]
 
 # functional ports are held by the tester while the chains shift. the zero delays only make
-# them start and end points for the bounds below, and keep their hold checks.
+# them start and end points for the bounds below, and keep their hold checks, which count from
+# the mean clock arrival at the registers as in the functional mode.
 set pix_inputs [get_ports s_hdr_*]
 set pix_outputs [get_ports {m_bl_* m_el_*}]
 set reg_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set reg_outputs [get_ports {reg_ack reg_rdata*}]
-set_input_delay 0 -clock pix_clk $pix_inputs
-set_output_delay 0 -clock pix_clk $pix_outputs
-set_input_delay 0 -clock reg_clk $reg_inputs
-set_output_delay 0 -clock reg_clk $reg_outputs
+set_input_delay {*}$pix_outside 0 $pix_inputs
+set_output_delay {*}$pix_outside 0 $pix_outputs
+set_input_delay {*}$reg_outside 0 $reg_inputs
+set_output_delay {*}$reg_outside 0 $reg_outputs
 
 # functional inputs are static during shift and budgeted in func: a shift cycle bounds them
 set_max_delay $shift_period -ignore_clock_latency -from [concat $pix_inputs $reg_inputs]
