@@ -52,7 +52,7 @@ $(BUILD_DIR)/synth_timing.txt: $(BUILD_DIR)/synth_timing.stamp
 
 # floorplan
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,flow/floorplan.tcl flow/setup.tcl $<,FP_UTILIZATION FP_GROWTH FP_ASPECT FP_CORE_MARGIN FP_CHANNEL FP_HALO)
+	$(call stamp,flow/floorplan.tcl flow/setup.tcl $<,FP_UTILIZATION FP_GROWTH FP_ASPECT FP_CORE_HEIGHT FP_CORE_MARGIN FP_CHANNEL FP_HALO)
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.stamp
 	$(call run,$(OPENROAD) flow/floorplan.tcl,floorplan)
@@ -66,7 +66,7 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp
 
 # scan swap and placement
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/scan.tcl flow/setup.tcl constraints/func.sdc $<,PLACE_DENSITY)
+	$(call stamp,flow/place.tcl flow/scan.tcl flow/setup.tcl constraints/func.sdc $<,PLACE_DENSITY SLEW_MARGIN)
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
 	$(call run,$(OPENROAD) flow/place.tcl,place)
@@ -80,14 +80,14 @@ $(BUILD_DIR)/clone.odb: $(BUILD_DIR)/clone.stamp
 
 # clock tree, and repair on the built tree
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/clone.odb FORCE
-	$(call stamp,flow/cts.tcl flow/cts_repair.tcl flow/cts_report.tcl flow/setup.tcl constraints/func.sdc $<,SETUP_MARGIN HOLD_MARGIN)
+	$(call stamp,flow/cts.tcl flow/cts_repair.tcl flow/cts_report.tcl flow/setup.tcl constraints/func.sdc $<,SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN)
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(call run,$(OPENROAD) flow/cts.tcl,cts)
 
 # global route, repair on its wires and antenna diodes
 $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/cts.odb FORCE
-	$(call stamp,flow/grt.tcl flow/setup.tcl constraints/func.sdc $<,GRT_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN)
+	$(call stamp,flow/grt.tcl flow/setup.tcl constraints/func.sdc $<,GRT_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN)
 
 $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.stamp
 	$(call run,$(OPENROAD) flow/grt.tcl,grt)

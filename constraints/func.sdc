@@ -77,18 +77,17 @@ set_max_delay $pix_period -ignore_clock_latency -from [get_clocks pix_clk] -to [
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks reg_clk]
 
 # scan chains 0 to 6 shift on the pixel clock and chain 7 on the register clock. the zero
-# delays only make the ports start and end points for the bounds below.
+# delays only make the ports start and end points for the bounds below. the scan inputs keep
+# their hold checks against the mean arrival, so that the flow repairs them for the shift mode.
 set pix_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set pix_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay 0 -clock pix_clk $pix_scan_in
+set_input_delay {*}$pix_outside 0 $pix_scan_in
 set_output_delay 0 -clock pix_clk $pix_scan_out
-set_input_delay 0 -clock reg_clk [get_ports {scan_in[7]}]
+set_input_delay {*}$reg_outside 0 [get_ports {scan_in[7]}]
 set_output_delay 0 -clock reg_clk [get_ports {scan_out[7]}]
 
 # scan inputs are static in this mode and budgeted in shift: a pixel cycle bounds them here
 set_max_delay $pix_period -ignore_clock_latency -from [get_ports scan_in*]
-# scan inputs are static in this mode: no hold relation
-set_false_path -hold -from [get_ports scan_in*]
 # scan outputs are not observed in this mode and budgeted in shift: a pixel cycle bounds them here
 set_max_delay $pix_period -ignore_clock_latency -to [get_ports scan_out*]
 # scan outputs are not observed in this mode: no hold relation

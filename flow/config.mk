@@ -16,6 +16,10 @@ export FP_UTILIZATION = 54
 export FP_GROWTH = 1.25
 # core width over height
 export FP_ASPECT = 1.5
+# fixed core height (um), with the width from the aspect. derived from the routed cell, tap and
+# macro area of run route-2 (13,916 um2) at 54%: 25,770 um2 at 3:2 is 131.07 um, rounded up to
+# 131.76 um (61 rows of macro height steps), so the core is 197.64 x 131.76 um
+export FP_CORE_HEIGHT = 131.76
 # die edge to core (um)
 export FP_CORE_MARGIN = 2.16
 # clear space on each macro's pin side (um)
@@ -32,9 +36,14 @@ export BUMP_PAD = 16
 export PLACE_DENSITY = 0.55
 
 # clock tree and repair (ps)
-# setup margin for the wires that routing adds, hold margin for the router's detours
+# setup margin for the wires that routing adds. the hold margin covers the difference between
+# the flow's wire estimates and the extracted wires, which cost port paths 13 ps at FF in the first
+# routed run.
 export SETUP_MARGIN = 10
-export HOLD_MARGIN = 5
+export HOLD_MARGIN = 20
+# slew and capacitance margin of every repair (percent). the first routed run left 53 pins of one
+# 95-load net 22% over the slew limit.
+export SLEW_MARGIN = 20
 
 # routing
 # share of each layer's tracks that global routing holds back for the detailed router

@@ -28,7 +28,10 @@ foreach pin $macro_pins {
 
 # tree
 set buffers [lmap size {4 8 12f 16f} {string cat BUFx $size _ASAP7_75t_SL}]
-clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable
+# Leaf clusters are kept smaller than the builder's best fit (20 sinks, 50 um), which left three
+# register clock pins at 60.4 ps of slew at TT against a limit of 60 in run route-2.
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 40
 repair_clock_nets
 detailed_placement
 

@@ -70,7 +70,12 @@ set core_area [expr {($logic_area + $macro_area + $taps * $tap_area) / $utilizat
 
 # The height is rounded up to its step and the width follows from the aspect, so that the core keeps
 # 3:2 to within a site and the utilization stays at or below its target.
-set core_height [snap_up [um [expr {sqrt($core_area / $aspect)}]] 0 $y_step]
+# A core height in the settings fixes the outline, which then no longer follows the netlist.
+if {[info exists ::env(FP_CORE_HEIGHT)] && $::env(FP_CORE_HEIGHT) ne ""} {
+  set core_height [snap_up [um $::env(FP_CORE_HEIGHT)] 0 $y_step]
+} else {
+  set core_height [snap_up [um [expr {sqrt($core_area / $aspect)}]] 0 $y_step]
+}
 set core_width [snap_near [expr {round($core_height * $aspect)}] 0 $x_step]
 set margin [snap_up [um $::env(FP_CORE_MARGIN)] 0 [expr {$y_step * $x_step / [gcd $y_step $x_step]}]]
 set x0 $margin

@@ -19,7 +19,7 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # repair on routed wires
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_design.rpt

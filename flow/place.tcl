@@ -26,8 +26,11 @@ foreach {pattern port} {TIEHI* H TIELO* L} {
     }
   }
 }
+# every port gets its own buffer next to its pin
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -repair_tns 100
 
 # legalize
