@@ -4,6 +4,7 @@
 import argparse
 import os
 import random
+import re
 import sys
 
 import gatelevel
@@ -12,6 +13,14 @@ from gatelevel import CheckError
 CHAINS = 8
 CLOCKS = ["pix_clk"] * 7 + ["reg_clk"]
 MAX_BITS = 8192
+CLONE = re.compile(r"^(.*)_clone\d+(\$.*)?$")
+
+
+def original_name(name):
+    """a register clone's original: a clone takes its original's scan input and shifts the same bit
+    beside the chain"""
+    match = CLONE.match(name)
+    return match.group(1) + (match.group(2) or "") if match else name
 
 
 def trace(connectivity, start):
@@ -41,6 +50,9 @@ def trace(connectivity, start):
                         stack.append((connectivity.output_net(owner), odd + (kind == "inverter")))
                     elif pin == "SI":
                         ends.append((owner.name, owner, odd))
+        names = {name for name, _, _ in ends}
+        ends = [end for end in ends if end[1] is None or original_name(end[0]) == end[0]
+                or original_name(end[0]) not in names]
         where = stages[-1].name if stages else start
         if not ends:
             raise CheckError(f"broken after {where} ({len(stages)} flops): net {net} reaches no scan input")
@@ -114,7 +126,26 @@ def main():
     flops = [instance for instance in netlist.instances if connectivity.kind(instance) == "flop"]
     scan_cells = {flop.name for flop in flops if "SI" in gatelevel.model_of(cells, flop.master).inputs}
     unscanned = [flop.name for flop in flops if flop.name not in scan_cells]
-    off_chain = [flop.name for flop in flops if flop.name in scan_cells and flop.name not in chained]
+    names = {flop.name for flop in flops}
+    clones = [flop.name for flop in flops if original_name(flop.name) != flop.name and original_name(flop.name) in names]
+    off_chain = [flop.name for flop in flops
+                 if flop.name in scan_cells and flop.name not in chained and flop.name not in clones]
+
+    # a clone's scan input comes from where its original's does, or from a clone of that register
+    by_name = {flop.name: flop for flop in flops}
+
+    def scan_source(flop):
+        net = flop.pins.get("SI")
+        for _ in range(64):
+            owner = connectivity.driver.get(net)
+            if owner is None or owner[0] in ("port", "assign"):
+                return owner[1] if owner else None
+            if connectivity.kind(owner[0]) not in ("buffer", "inverter"):
+                return original_name(owner[0].name)
+            net = owner[0].pins.get("A")
+        return None
+
+    astray = [name for name in clones if scan_source(by_name[name]) != scan_source(by_name[original_name(name)])]
 
     # bench inputs
     with open(os.path.join(work, "chains.mem"), "w") as table, open(os.path.join(work, "patterns.mem"), "w") as patterns:
@@ -171,8 +202,12 @@ def main():
     if off_chain:
         print(f"scan flops on no chain: {len(off_chain)}, first {off_chain[0]}")
         summary += f", {len(off_chain)} scan flop{'s' * (len(off_chain) != 1)} on no chain"
+    print(f"register clones beside their originals: {len(clones)}")
+    if astray:
+        print(f"clones whose scan input is not their original's: {len(astray)}, first {astray[0]}")
+        summary += f", {len(astray)} clone{'s' * (len(astray) != 1)} astray"
     print(summary)
-    return 0 if passed == CHAINS and not unscanned and not off_chain else 1
+    return 0 if passed == CHAINS and not unscanned and not off_chain and not astray else 1
 
 
 if __name__ == "__main__":
