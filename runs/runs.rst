@@ -77,3 +77,47 @@ fakeram Liberty, which has a typical view only, is an estimate.
      - 7,610
      - 49.1%
      - ``place.rst``
+   * - place-4
+     - ``186a87c``
+     - placement (8 threads)
+     - -3.4
+     - -8.8
+     - -4.9
+     - not routed
+     - not routed
+     - 7,574
+     - 49.0%
+     - ``clone.rst``
+   * - route-1
+     - ``f676f16``
+     - GDS and full sign-off
+     - +10.1 (sign-off)
+     - 0
+     - -208.7 shift, -7.5 func FF (sign-off)
+     - 0
+     - 0
+     - 7,976
+     - 49.0% placed
+     - ``route.rst``
+   * - route-2
+     - ``cf2c08d``
+     - GDS and full sign-off
+     - +23.9 (sign-off)
+     - 0
+     - -60.2 shift, -9.3 func FF (sign-off)
+     - 0
+     - 0
+     - 8,316
+     - 50.1%
+     - ``route.rst``
+   * - eco-trial-1
+     - on route-1's database
+     - incremental detailed route, stopped
+     - 
+     - 
+     - 
+     - GRT-0116 without -allow_congestion
+     - 1.15 million in the first pass
+     - 
+     - 
+     - ``route.rst``

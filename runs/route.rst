@@ -1,0 +1,100 @@
+=============
+Routed passes
+=============
+
+Two passes took the whole block from synthesis to GDS and through a full
+``signoff run signoff/jorhat_fre.toml``. Both used 8 threads, the fixed
+flow of their commits and the floorplan sized from the netlist. Figures at
+placement, tree and global route come from the flow's own wire estimates.
+Sign-off figures come from its own extraction, and paths through the fakeram
+macros rest on their typical-only views, so they are estimates.
+
+route-1
+=======
+
+The pass ran on the RTL with the predictors' logic in stages 6 to 9 (commit
+``f676f16``). Repair on the built tree, with a setup margin of 10 ps and a hold
+margin of 5 ps, added 1,707 hold buffers and reached +9.2 ps setup and
++4.7 ps hold. Global routing had no overflow (M2 at 32.7%, M3 at 24.3%) but
+read the stage-8 coefficient tree of the chroma predictor 13.7 ps short::
+
+   g_lane[0].u_chroma_pred/s8_sum[7]$_DFF_P_/D   1125.2  1138.9  -13.7 (VIOLATED)
+
+Detailed routing ended clean in 27 minutes with no antenna violation. The
+sign-off run passed placement, grid, macros, routing, DRC (on 59 of 294
+windows, with the 16 rule classes that stock blocks also break left
+unjudged), LVS, equivalence, crossings, gate simulation, power (77.6 mW in the
+odd-line window) and drop (1.38% on VDD, 1.88% on VSS). Setup passed with
+10.1 ps. It failed on:
+
+- hold in the shift mode, -208.7 ps on 518 endpoints, because the functional
+  inputs counted from the clock pin instead of the mean arrival,
+- hold in the functional mode at FF, -7.5 ps on 22 input-port paths,
+- slew, 53 pins of one 95-load enable net in ``u_shadow`` at 0.39 ns against
+  0.32 ns,
+- 29 ports that meet logic with no buffer,
+- the ``rtl`` comparison, 119 registers whose pairing with the RTL fails.
+
+The stage-8 path was the reason for spreading the predictors over stages 6 to
+13, as the specification's pipeline now states.
+
+route-2
+=======
+
+The pass ran on the re-pipelined predictors with the register cloning stage
+(commit ``cf2c08d``). Placement met setup with 6.1 ps before cloning. Cloning
+gave 152 clones to 107 registers, and no predictor register drives more than
+24 sinks (the largest drives 24). The tree repair left +10.6 ps setup and
++4.9 ps hold, and global route +10.0 ps and +5.0 ps with no overflow. Detailed
+routing ended clean in 29 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - route-1
+     - route-2
+   * - Setup slack
+     - +10.1 ps
+     - +23.9 ps
+   * - Hold, functional, FF
+     - -7.5 ps, 22 endpoints
+     - -9.3 ps, 38 endpoints
+   * - Hold, shift
+     - -208.7 ps, 518 endpoints
+     - -60.2 ps, 43 endpoints (``scan_in`` to the first flops)
+   * - Slew
+     - 53 pins over
+     - clean; clock slew 60.4 ps at TT on 3 pins (limit 60)
+   * - Ports without a buffer
+     - 29
+     - 40
+   * - Power, drop on VDD and VSS
+     - 77.6 mW, 1.38%, 1.88%
+     - 80.4 mW, 1.49%, 1.64%
+   * - Core, utilization
+     - 26,902 um², 49.0% placed
+     - 27,777 um², 50.1% routed
+
+The shift-mode fix in ``constraints/shift.sdc`` had landed before route-2's
+sign-off. The remaining misses led to the changes of commit ``b63f248``: a
+buffer on every port, a 20% slew and capacitance margin in every repair, a hold
+margin of 20 ps, hold checks on the scan inputs in the flow's constraints,
+smaller leaf clusters in the tree, and the outline fixed from route-2's routed
+area at 54%.
+
+The project's own checks on route-2's final database passed: clock insertion
+201.4 ps at SS and skew 40.8 ps (on the flow's extraction), no predictor
+register over 24 sinks, the scan shift through all eight chains (once the
+check read the clones beside their chains), and no unknown control output
+after reset on the final netlist.
+
+An ECO trial
+============
+
+A post-route repair on route-1's database (extraction, repair of slew and
+hold, detailed placement, the touched nets' wires removed, incremental global
+and detailed routing) touched 4,418 nets. The incremental global route stopped
+with GRT-0116 unless congestion was allowed, and the detailed router then rose
+to 1.15 million violations in its first pass. The trial was stopped, and no ECO
+stage is in the flow. Margins before routing carry the closure instead.
