@@ -33,7 +33,9 @@ Mapping
    * - Flops
      - ``DFFHQNx1`` LVT. ``DFFHQx4`` is not used because it has no scan twin.
        Register names follow the RTL (``rename -wire`` before mapping) so that
-       equivalence checking can pair them.
+       equivalence checking can pair them. Register arrays are mapped to flops
+       one element at a time before ``synth``, because its memory passes widen
+       the words of a delay line and name the flops after the wide word.
    * - Clock gates
      - The ``ICGx1`` cells instantiated by ``fre_icg`` are kept as they are.
    * - Constants

@@ -32,6 +32,13 @@ hierarchy -check -top jorhat_fre
 # area and shorter paths than full hierarchy.
 setattr -mod -set keep_hierarchy 1 jorhat_fre/t:* %M
 
+# register arrays are mapped to flops one element at a time, before synth can widen them. synth
+# merges the words of a shift register into wide words and names the flops by the wide word
+# (cb_s[1][30] for cb_s[6][6]), which equivalence checking then pairs with the wrong register.
+memory_collect
+memory_map
+opt_clean
+
 # generic gates, no adder cells
 synth -top jorhat_fre -flatten -noabc
 opt_clean -purge
