@@ -142,7 +142,7 @@ check-cases: cases
 
 # bench on the RTL, with mutants, by the sign-off tool
 bench:
-	signoff run signoff/jorhat_fre.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/jorhat_fre.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # constraints and taps of the placed database
 early: $(BUILD_DIR)/place.odb

@@ -34,3 +34,36 @@ pairs every 10 um) carry the predictors' current over too few vias. The next
 run takes its activity from the bench's odd-line window on the netlist, and
 the grid is to be reworked over the east half before routing. This item is
 open.
+
+Sign-off drop on the routed passes
+==================================
+
+The estimate above was the cause. A simulation of the placed netlist over the
+bench's odd-line window (Verilator, cells modelled from Liberty) gave 17 mW of
+logic power where the vectorless rate gave 213 mW, and the sign-off power
+check on the routed passes, which simulates the final netlist with extracted
+parasitics over the same window, reads 77.6 mW (route-1) and 80.4 mW
+(route-2) with the macros' stated figures included. Its static drop, fed at
+the bump pads on M9 that ``flow/pdn.tcl`` draws, is within the limit on the
+unchanged grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Power
+     - VDD
+     - VSS
+   * - route-1
+     - 77.6 mW
+     - 1.38% at the lane 1 histogram regfile
+     - 1.88% at the lane 1 histogram regfile
+   * - route-2
+     - 80.4 mW
+     - 1.49% at a clock buffer
+     - 1.64% at the lane 0 histogram regfile
+
+The worst points are in the west macro corners, as the plan expected. The
+macros' power rests on the typical-only fakeram views and the stated
+figures, so these are estimates. The early run on the placed database still
+uses the vectorless rate and is kept only as a record.
