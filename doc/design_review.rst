@@ -121,8 +121,10 @@ does not exist yet.
      - The derivation states the growth, the first trial uses about 198 x 132
        um, and the outline is derived again from the first full pass with two
        points kept for cloning and ECO cells.
-     - Utilization check of each full pass (planned), and the layout check
-       of every placement (``scripts/check_layout.tcl``).
+     - The layout check of every placement and of each routed pass
+       (``scripts/check_layout.tcl``). Run route-3, on the outline derived
+       from route-2, routed at 55.2%, so the outline is derived again from
+       route-3 (``runs/route.rst``).
    * - DR-10
      - Truncating each coefficient product while all seven are summed in
        carry-save form loses the carry out of the dropped bits, one LSB per

@@ -98,3 +98,46 @@ and detailed routing) touched 4,418 nets. The incremental global route stopped
 with GRT-0116 unless congestion was allowed, and the detailed router then rose
 to 1.15 million violations in its first pass. The trial was stopped, and no ECO
 stage is in the flow. Margins before routing carry the closure instead.
+
+route-3
+=======
+
+The pass is one ``make -k signoff`` from a clean checkout of commit
+``aac6ec0``, with the changes above, the outline fixed at a 197.64 x 131.76 um
+core and register arrays mapped one element at a time in synthesis (which
+made the ``rtl`` comparison pair every register). It took about an hour on 8
+threads, 24 minutes of it in detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+     - Notes
+   * - placement
+     - +16.8 ps
+     - -2.7 ps
+     - 87 input and 119 output port buffers, 51.7% utilization
+   * - cloning
+     - +1.6 ps
+     -
+     - 154 clones of 108 registers, ``runs/clone_record.csv``
+   * - tree and repair
+     - +10.9 ps
+     - +19.8 ps
+     - 2,859 hold buffers; ``pix_clk`` insertion 285.7 ps, skew 47.5 ps at SS (estimated wires)
+   * - global route and repair
+     - +9.5 ps
+     - +20.0 ps
+     - no overflow, M2 at 35.9%, M3 at 28.2%; 306 more hold buffers
+   * - sign-off
+     - +28.3 ps
+     - +0.18 ps
+     - every mode and corner, extracted wires
+
+The sign-off command passed 29 checks. Only ``record`` failed, because
+``runs/signoff.csv`` had no row yet, which ``--record`` then wrote from the
+same build. The project's own checks passed except utilization, 55.2%
+against 54%: the port buffers and the larger hold margin added cells after
+the outline had been derived from route-2.

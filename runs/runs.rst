@@ -121,3 +121,14 @@ fakeram Liberty, which has a typical view only, is an estimate.
      - 
      - 
      - ``route.rst``
+   * - route-3
+     - ``aac6ec0``
+     - GDS, full sign-off and own checks (``make -k signoff``)
+     - +28.3 (sign-off)
+     - 0
+     - +0.18 (sign-off)
+     - 0
+     - 0
+     - 8,770
+     - 55.2%
+     - ``route.rst``

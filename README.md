@@ -9,58 +9,94 @@ from the base layer). It is one flat level, `jorhat_fre`, on ASAP7 with nine
 fakeram macros, for 1.0625 GHz at SS 0.63 V 100 C. Firmware programs it through
 a request and acknowledge register port on its own 250 MHz clock.
 
-![placement](doc/images/placement.png)
+![layout](doc/images/layout.png)
 
-Placement of run place-3 (commit `e2ee2e0`): histogram regfiles on the west
-edge, the table pairs of lane 1 (north) and lane 0 (south), the three
-line-buffer macros at the middle, the predictors in the east half.
+The routed block of run route-3 (commit `aac6ec0`, 197.64 x 131.76 um core):
+histogram regfiles on the west edge, the table pairs of lane 1 (north) and
+lane 0 (south), the three line-buffer macros at the middle, the predictors in
+the east half.
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through placement and
-a clock-tree trial are in. The design is **not signed off**: routing, the ECO
-stage, register cloning and the full `signoff` run have not been done. The RTL
-is not frozen. Figures below come from commits `4c14052` (place-2, cts-1) and `e2ee2e0` (place-3) and the runs named
-beside them (records in `runs/`).
+The design is **not signed off**. One `make -k signoff` from a clean checkout
+of commit `aac6ec0` (run route-3, records in `runs/`) rebuilt the block from
+the RTL to GDS in about an hour on 8 threads and ran `signoff run
+signoff/jorhat_fre.toml` with every check: 29 checks pass, `frozen`,
+`antenna` (the kit has no antenna rules), `rebuilt` and `levels` do not apply,
+and `record` failed because `runs/signoff.csv` did not exist yet. The row was
+then recorded from the same build with `--record`. The project's own checks
+pass except the utilization target, which stands in `signoff/pending`.
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| `pix_clk` setup at SS, 5% OCV, 28 ps uncertainty | 0.941 ns, WNS >= 0 | -3.1 ps at placement (ideal clocks) | place-3 |
-| `reg_clk` | 4.0 ns | no failing path at placement | place-2 |
-| Hold at SS and FF | >= 0 | not repaired yet | |
-| Throughput | 2 pixels a cycle | 2.000 | bench `workload` |
-| Fixed latency | at most 20 cycles | 18, every sample | every bench run |
-| Clock insertion delay | at most 350 ps | 284.3 ps SS, 194.9 ps FF | cts-1 |
-| Clock skew | within 80 ps | 65.9 ps SS, 62.8 ps FF | cts-1 |
-| Port registers from the mean arrival | within 47 ps | 14.9 ps SS, 17.8 ps FF | cts-1 |
-| Utilization (routed) | 54% | 49.1% at placement | place-3 |
-| Aspect | 3:2 | 200.88 x 133.92 um core, 1.500 | place-3 |
-| SLVT share | at most 25% of cells | 0.03% at placement | place-2 |
-| Static IR drop per rail | within 3% | 18.2% VDD, 15.8% VSS, vectorless estimate, open | ir-early-1 |
-| Predictor register fanout | at most 24 sinks | not measured (cloning stage not built) | |
-| Scan | 8 chains, 100 MHz shift | 7 on `pix_clk`, 1 on `reg_clk`, stitched at placement (860 flops each on pix_clk, 1,042 on reg_clk); no shift simulation yet | place-3 |
-| Cells | about 50,000 | 53,152 synthesized, 54,831 placed | `doc/synthesis.rst`, place-3 |
+The RTL is frozen at commit `3d55a31`: the latency of 18 cycles and the
+register map do not change from here on, and coverage runs in CI.
 
-Sign-off groups run so far, with `signoff run signoff/jorhat_fre.toml`:
-`lock`, `design`, `bench` and `mutants` pass. The mutant check passes its
-bars with five survivors, which are being answered by better tests. Everything
-else (gate simulation, coverage, equivalence, crossings, timing with extracted
-parasitics, layout, power, IR, DRC, LVS) has not been run, because the design
-is not routed.
+| Target (specification) | Limit | Measured (route-3) |
+|---|---|---|
+| `pix_clk` setup at SS, 5% OCV, 28 ps uncertainty | 0.941 ns | +28.3 ps worst slack, every mode and corner (sign-off) |
+| `reg_clk` | 4.0 ns | met (sign-off) |
+| Hold at SS, TT and FF, both modes | >= 0 | +0.18 ps worst slack (sign-off) |
+| Throughput | 2 pixels a cycle | 2.000 (bench `workload`) |
+| Fixed latency | at most 20 cycles | 18, every sample of every bench run |
+| Clock insertion delay, every register and macro clock pin | at most 350 ps | `pix_clk` 211.5 ps SS, 155.8 ps TT, 127.3 ps FF; `reg_clk` 104.8 ps SS (`scripts/check_clock.tcl`) |
+| Clock skew, same pins | within 80 ps | `pix_clk` 33.0 ps SS, 24.8 ps TT, 21.2 ps FF; `reg_clk` 1.6 ps SS |
+| Port registers from the mean arrival | within 47 ps | passes at SS, TT and FF (sign-off `clocks`) |
+| Utilization (routed) | 54% | **55.2%**, open (see below) |
+| Aspect | 3:2 | 197.64 x 131.76 um core, 1.500; die 201.96 x 136.08 um, 27,483 um² |
+| Signals on M1 to M7, M8 and M9 power only | | passes (sign-off `routing`, layout check) |
+| Static IR drop per rail | within 3% | passes (sign-off `ir`, estimate: fakeram power is the stated figure) |
+| Power in the odd-line window | | 81.0 mW at TT (sign-off `power`, estimate) |
+| SLVT share | at most 25% of cells | 1.13% (719 of 63,580 cells) |
+| Predictor register fanout | at most 24 sinks | 24 at most, 154 clones of 108 registers (`scripts/check_fanout.tcl`) |
+| Scan | 8 chains, 100 MHz shift | 7 on `pix_clk` (1,000 or 1,001 flops), 1 on `reg_clk` (1,010); shift simulation of all 8 passes (`scripts/scan_shift.py`) |
+| No unknown control output after reset | | 0 unknown cycles on the RTL and the final netlist (`scripts/xprop.py`) |
+| Cells | about 50,000 | 54,416 synthesized, 63,580 routed with scan, tree, clones, port and hold buffers |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC on sampled windows, LVS by tracing metal to the cells' pins; fakeram cells are black boxes) |
+
+Open items:
+
+- Utilization is 55.2% against 54%. The outline was derived from route-2's
+  routed area at 54%, and route-3 then added port buffers and 2,859 hold
+  buffers (hold margin 20 ps), so the derivation has to be repeated from
+  route-3: its area at 54% gives a core of 200.88 x 133.92 um (die 205.20 x
+  138.24 um, 28,367 um²).
+- Hold slack is only 0.18 ps at its worst, so any change to the layout
+  needs its hold checked again.
+- No ECO stage is in the flow. One trial of an incremental post-route repair
+  failed in detailed routing (`runs/route.rst`); closure rests on the margins
+  before routing.
+- Four mutants survive (18, 20, 21, 101). Each was shown to change no output:
+  20 and 21 by exhaustive bit-level comparison of the affected adder and
+  Booth row over all operands, 18 and 101 by reading (a read that rewrites the
+  word it fetched, and a shifted-in field pushed out before its first write).
+- The RTL four-state check cannot show an unknown valid flag, because Icarus
+  takes the else branch of an `if` on an unknown condition. The same check on
+  the final netlist can.
+- The scan shift check follows the chains as the netlist traces them, so a
+  re-stitching that keeps every chain consistent passes by design.
+- Every figure that rests on the fakeram views (timing through the macros,
+  their power and the drop) is an estimate.
 
 ## Test
 
     .ci/run          # what CI runs: make ci
+    make -k signoff  # the whole flow to GDS, the sign-off command and the own checks
 
 `make ci` checks that the committed test cases equal what the generator
-writes, runs `signoff` on the RTL (lock, design, bench, mutants), runs the flow
-from synthesis through placement, runs `signoff --early` on the placed
-database, and holds the placed design to the floorplan and scan targets
+writes, runs `signoff` on the RTL (lock, design, bench, mutants, coverage),
+runs the four-state reset check on the RTL, runs the flow from synthesis
+through placement, runs `signoff --early` on the placed database, and holds
+the placed design to the floorplan and scan targets
 (`scripts/check_layout.tcl`).
 
-Other targets: `make synth`, `make synth-lanes1`, `make floorplan`,
-`make pdn`, `make place`, `make cts` (tree trial), `make ir-early`,
-`make cases`.
+`make -k signoff` builds synthesis, floorplan, power grid, placement, register
+cloning, clock tree, global and detailed routing, fill, the final database,
+netlist and GDS, runs `signoff run signoff/jorhat_fre.toml`, and then the
+project's own checks on the final database: the layout check
+(`check-final`), clock insertion and skew at SS, TT and FF (`check-clock`),
+predictor fanout (`check-fanout`), the scan shift simulation
+(`scan-shift`), the four-state reset check on the RTL and the netlist
+(`xprop`, `xprop-gates`), and the hand-off views (`views`: LEF, Liberty at
+SS, TT and FF, netlist, SPEF and SDC in `build/jorhat_fre/views/`).
 
 ## Tools
 
