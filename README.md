@@ -23,9 +23,12 @@ of commit `aac6ec0` (run route-3, records in `runs/`) rebuilt the block from
 the RTL to GDS in about an hour on 8 threads and ran `signoff run
 signoff/jorhat_fre.toml` with every check: 29 checks pass, `frozen`,
 `antenna` (the kit has no antenna rules), `rebuilt` and `levels` do not apply,
-and `record` failed because `runs/signoff.csv` did not exist yet. The row was
-then recorded from the same build with `--record`. The project's own checks
-pass except the utilization target, which stands in `signoff/pending`.
+and `record` failed because `runs/signoff.csv` did not exist yet. A second
+`signoff run signoff/jorhat_fre.toml --record` on the same build wrote that
+file and printed `SIGNOFF PASS jorhat_fre: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, record`. The project's own checks pass except the
+utilization target, which stands in `signoff/pending`, so the block is not
+signed off yet.
 
 The RTL is frozen at commit `3d55a31`: the latency of 18 cycles and the
 register map do not change from here on, and coverage runs in CI.
@@ -34,8 +37,9 @@ register map do not change from here on, and coverage runs in CI.
 |---|---|---|
 | `pix_clk` setup at SS, 5% OCV, 28 ps uncertainty | 0.941 ns | +28.3 ps worst slack, every mode and corner (sign-off) |
 | `reg_clk` | 4.0 ns | met (sign-off) |
-| Hold at SS, TT and FF, both modes | >= 0 | +0.18 ps worst slack (sign-off) |
+| Hold at SS, TT and FF, both modes | >= 0 | +0.18 ps worst slack, `s_hdr_tdata[26]` at FF (sign-off) |
 | Throughput | 2 pixels a cycle | 2.000 (bench `workload`) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% with three written exclusions; 27 of 30 and 19 of 20 |
 | Fixed latency | at most 20 cycles | 18, every sample of every bench run |
 | Clock insertion delay, every register and macro clock pin | at most 350 ps | `pix_clk` 211.5 ps SS, 155.8 ps TT, 127.3 ps FF; `reg_clk` 104.8 ps SS (`scripts/check_clock.tcl`) |
 | Clock skew, same pins | within 80 ps | `pix_clk` 33.0 ps SS, 24.8 ps TT, 21.2 ps FF; `reg_clk` 1.6 ps SS |
@@ -43,7 +47,7 @@ register map do not change from here on, and coverage runs in CI.
 | Utilization (routed) | 54% | **55.2%**, open (see below) |
 | Aspect | 3:2 | 197.64 x 131.76 um core, 1.500; die 201.96 x 136.08 um, 27,483 um² |
 | Signals on M1 to M7, M8 and M9 power only | | passes (sign-off `routing`, layout check) |
-| Static IR drop per rail | within 3% | passes (sign-off `ir`, estimate: fakeram power is the stated figure) |
+| Static IR drop per rail | within 3% | 1.58% VDD, 2.12% VSS at the lane 1 histogram regfile, fed at the M9 bump pads (sign-off `ir`, estimate: fakeram power is the stated figure) |
 | Power in the odd-line window | | 81.0 mW at TT (sign-off `power`, estimate) |
 | SLVT share | at most 25% of cells | 1.13% (719 of 63,580 cells) |
 | Predictor register fanout | at most 24 sinks | 24 at most, 154 clones of 108 registers (`scripts/check_fanout.tcl`) |
