@@ -17,9 +17,9 @@ export FP_GROWTH = 1.25
 # core width over height
 export FP_ASPECT = 1.5
 # fixed core height (um), with the width from the aspect. derived from the routed cell, tap and
-# macro area of run route-2 (13,916 um2) at 54%: 25,770 um2 at 3:2 is 131.07 um, rounded up to
-# 131.76 um (61 rows of macro height steps), so the core is 197.64 x 131.76 um
-export FP_CORE_HEIGHT = 131.76
+# macro area of run route-3 (14,375 um2, 55.2% of 26,041 um2) at 54%: 26,620 um2 at 3:2 is
+# 133.2 um, rounded up to 133.92 um, so the core is 200.88 x 133.92 um
+export FP_CORE_HEIGHT = 133.92
 # die edge to core (um)
 export FP_CORE_MARGIN = 2.16
 # clear space on each macro's pin side (um)
