@@ -60,9 +60,10 @@ Open items:
 
 - Utilization is 55.2% against 54%. The outline was derived from route-2's
   routed area at 54%, and route-3 then added port buffers and 2,859 hold
-  buffers (hold margin 20 ps), so the derivation has to be repeated from
-  route-3: its area at 54% gives a core of 200.88 x 133.92 um (die 205.20 x
-  138.24 um, 28,367 um²).
+  buffers (hold margin 20 ps). Derived again from route-3's routed area at
+  54%, the outline is a core of 200.88 x 133.92 um (die 205.20 x 138.24 um,
+  28,367 um²), which `flow/config.mk` sets from commit `ac81dd4` on. No
+  complete pass on that outline is recorded here yet.
 - Hold slack is only 0.18 ps at its worst, so any change to the layout
   needs its hold checked again.
 - No ECO stage is in the flow. One trial of an incremental post-route repair
