@@ -123,8 +123,9 @@ does not exist yet.
        points kept for cloning and ECO cells.
      - The layout check of every placement and of each routed pass
        (``scripts/check_layout.tcl``). Run route-3, on the outline derived
-       from route-2, routed at 55.2%, so the outline is derived again from
-       route-3 (``runs/route.rst``).
+       from route-2, routed at 55.2%. The outline derived again from route-3
+       (200.88 x 133.92 um core) routed at 53.5% in route-4
+       (``runs/route.rst``).
    * - DR-10
      - Truncating each coefficient product while all seven are summed in
        carry-save form loses the carry out of the dropped bits, one LSB per

@@ -141,3 +141,38 @@ The sign-off command passed 29 checks. Only ``record`` failed, because
 same build. The project's own checks passed except utilization, 55.2%
 against 54%: the port buffers and the larger hold margin added cells after
 the outline had been derived from route-2.
+
+route-4
+=======
+
+The pass is one ``make -k signoff`` from a clean checkout of commit
+``ac81dd4``, with the outline derived again from route-3's routed area at 54%
+(core 200.88 x 133.92 um). It routed clean in 23 minutes and needed 1,846 hold
+buffers against route-3's 3,165.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-3
+     - route-4
+   * - Setup, hold at sign-off
+     - +28.3 ps, +0.18 ps
+     - +31.1 ps, +12.2 ps
+   * - Utilization
+     - 55.2%
+     - 53.5%
+   * - ``pix_clk`` insertion and skew at SS (own extraction)
+     - 211.5 ps, 33.0 ps
+     - 213.4 ps, 74.0 ps
+   * - Routed cells
+     - 63,580
+     - 63,865
+   * - Power
+     - 81.0 mW
+     - 81.1 mW
+
+The sign-off command passed 29 checks and failed ``record`` on the core and
+die areas, which route-3 had recorded. ``--record`` on the same build then
+printed SIGNOFF PASS. Every own check passed. The skew rose because the
+line-buffer macro ``u_bank0`` is now clocked 74 ps before the latest register.

@@ -132,3 +132,14 @@ fakeram Liberty, which has a typical view only, is an estimate.
      - 8,770
      - 55.2%
      - ``route.rst``
+   * - route-4
+     - ``ac81dd4``
+     - GDS, full sign-off and own checks (``make -k signoff``)
+     - +31.1 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - 0
+     - 0
+     - 8,793
+     - 53.5%
+     - ``route.rst``

@@ -11,61 +11,53 @@ a request and acknowledge register port on its own 250 MHz clock.
 
 ![layout](doc/images/layout.png)
 
-The routed block of run route-3 (commit `aac6ec0`, 197.64 x 131.76 um core):
+The routed block of run route-4 (commit `ac81dd4`, 200.88 x 133.92 um core):
 histogram regfiles on the west edge, the table pairs of lane 1 (north) and
 lane 0 (south), the three line-buffer macros at the middle, the predictors in
 the east half.
 
 ## Status
 
-The design is **not signed off**. One `make -k signoff` from a clean checkout
-of commit `aac6ec0` (run route-3, records in `runs/`) rebuilt the block from
-the RTL to GDS in about an hour on 8 threads and ran `signoff run
-signoff/jorhat_fre.toml` with every check: 29 checks pass, `frozen`,
-`antenna` (the kit has no antenna rules), `rebuilt` and `levels` do not apply,
-and `record` failed because `runs/signoff.csv` did not exist yet. A second
-`signoff run signoff/jorhat_fre.toml --record` on the same build wrote that
-file and printed `SIGNOFF PASS jorhat_fre: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, record`. The project's own checks pass except the
-utilization target, which stands in `signoff/pending`, so the block is not
-signed off yet.
+One `make -k signoff` from a clean checkout of commit `ac81dd4` (run route-4,
+records in `runs/`) rebuilt the block from the RTL to GDS in about an hour on
+8 threads, ran `signoff run signoff/jorhat_fre.toml` with every check and then
+the project's own checks. The sign-off command passed 29 checks (`frozen`,
+`antenna`, `rebuilt` and `levels` do not apply) and failed `record` only,
+because `runs/signoff.csv` still held route-3's areas from before the outline
+was derived again. A second `signoff run signoff/jorhat_fre.toml --record` on
+the same build rewrote that file and printed SIGNOFF PASS. Every own check
+passed, and no item is pending (`signoff/pending` has no rows, so it is not in the tree). By the project's rule, that run signs the block off; every figure that rests on the fakeram views stays an estimate.
 
 The RTL is frozen at commit `3d55a31`: the latency of 18 cycles and the
 register map do not change from here on, and coverage runs in CI.
 
-| Target (specification) | Limit | Measured (route-3) |
+| Target (specification) | Limit | Measured (route-4) |
 |---|---|---|
-| `pix_clk` setup at SS, 5% OCV, 28 ps uncertainty | 0.941 ns | +28.3 ps worst slack, every mode and corner (sign-off) |
+| `pix_clk` setup at SS, 5% OCV, 28 ps uncertainty | 0.941 ns | +31.1 ps worst slack, every mode and corner (sign-off) |
 | `reg_clk` | 4.0 ns | met (sign-off) |
-| Hold at SS, TT and FF, both modes | >= 0 | +0.18 ps worst slack, `s_hdr_tdata[26]` at FF (sign-off) |
+| Hold at SS, TT and FF, both modes | >= 0 | +12.2 ps worst slack (sign-off) |
 | Throughput | 2 pixels a cycle | 2.000 (bench `workload`) |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% with three written exclusions; 27 of 30 and 19 of 20 |
 | Fixed latency | at most 20 cycles | 18, every sample of every bench run |
-| Clock insertion delay, every register and macro clock pin | at most 350 ps | `pix_clk` 211.5 ps SS, 155.8 ps TT, 127.3 ps FF; `reg_clk` 104.8 ps SS (`scripts/check_clock.tcl`) |
-| Clock skew, same pins | within 80 ps | `pix_clk` 33.0 ps SS, 24.8 ps TT, 21.2 ps FF; `reg_clk` 1.6 ps SS |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% with three written exclusions; 27 of 30 and 19 of 20 |
+| Clock insertion delay, every register and macro clock pin | at most 350 ps | `pix_clk` 213.4 ps SS, 157.2 ps TT, 128.5 ps FF; `reg_clk` 104.8 ps SS (`scripts/check_clock.tcl`) |
+| Clock skew, same pins | within 80 ps | `pix_clk` 74.0 ps SS, 53.3 ps TT, 42.9 ps FF, earliest at the line-buffer macro `u_bank0`; `reg_clk` 2.3 ps SS |
 | Port registers from the mean arrival | within 47 ps | passes at SS, TT and FF (sign-off `clocks`) |
-| Utilization (routed) | 54% | **55.2%**, open (see below) |
-| Aspect | 3:2 | 197.64 x 131.76 um core, 1.500; die 201.96 x 136.08 um, 27,483 um² |
+| Utilization (routed) | 54% | 53.5% (cells, taps and macros over the core, without fill) |
+| Aspect, outline | 3:2 | 200.88 x 133.92 um core, 1.500; die 205.20 x 138.24 um, 28,367 um² |
 | Signals on M1 to M7, M8 and M9 power only | | passes (sign-off `routing`, layout check) |
-| Static IR drop per rail | within 3% | 1.58% VDD, 2.12% VSS at the lane 1 histogram regfile, fed at the M9 bump pads (sign-off `ir`, estimate: fakeram power is the stated figure) |
-| Power in the odd-line window | | 81.0 mW at TT (sign-off `power`, estimate) |
-| SLVT share | at most 25% of cells | 1.13% (719 of 63,580 cells) |
-| Predictor register fanout | at most 24 sinks | 24 at most, 154 clones of 108 registers (`scripts/check_fanout.tcl`) |
+| Static IR drop per rail | within 3% | 1.38% VDD, 1.88% VSS at the lane 1 histogram regfile, fed at the M9 bump pads (sign-off `ir`, estimate: fakeram power is the stated figure) |
+| Power in the odd-line window | | 81.1 mW at TT (sign-off `power`, estimate) |
+| SLVT share | at most 25% of cells | 1.13% (724 of 63,865 cells) |
+| Predictor register fanout | at most 24 sinks | 24 at most, 155 clones of 110 registers (`scripts/check_fanout.tcl`, `runs/clone_record.csv`) |
 | Scan | 8 chains, 100 MHz shift | 7 on `pix_clk` (1,000 or 1,001 flops), 1 on `reg_clk` (1,010); shift simulation of all 8 passes (`scripts/scan_shift.py`) |
 | No unknown control output after reset | | 0 unknown cycles on the RTL and the final netlist (`scripts/xprop.py`) |
-| Cells | about 50,000 | 54,416 synthesized, 63,580 routed with scan, tree, clones, port and hold buffers |
+| Cells | about 50,000 | 54,416 synthesized, 63,865 routed with scan, tree, clones, port and hold buffers |
 | DRC, LVS | no class of error beyond a stock block's | pass (DRC on sampled windows, LVS by tracing metal to the cells' pins; fakeram cells are black boxes) |
 
-Open items:
+Weak points:
 
-- Utilization is 55.2% against 54%. The outline was derived from route-2's
-  routed area at 54%, and route-3 then added port buffers and 2,859 hold
-  buffers (hold margin 20 ps). Derived again from route-3's routed area at
-  54%, the outline is a core of 200.88 x 133.92 um (die 205.20 x 138.24 um,
-  28,367 um²), which `flow/config.mk` sets from commit `ac81dd4` on. No
-  complete pass on that outline is recorded here yet.
-- Hold slack is only 0.18 ps at its worst, so any change to the layout
-  needs its hold checked again.
+- Skew at SS is 74.0 ps against 80 on the flow's extraction, set by the
+  line-buffer macros' clock pins, which are hung on the register tree early.
 - No ECO stage is in the flow. One trial of an incremental post-route repair
   failed in detailed routing (`runs/route.rst`); closure rests on the margins
   before routing.
