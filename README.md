@@ -26,7 +26,7 @@ the project's own checks. The sign-off command passed 29 checks (`frozen`,
 because `runs/signoff.csv` still held route-3's areas from before the outline
 was derived again. A second `signoff run signoff/jorhat_fre.toml --record` on
 the same build rewrote that file and printed SIGNOFF PASS. Every own check
-passed, and no item is pending (`signoff/pending` has no rows, so it is not in the tree). By the project's rule, that run signs the block off; every figure that rests on the fakeram views stays an estimate.
+passed, and no item is pending (`signoff/pending` has no rows, so it is not in the tree). The block is not yet signed off by the project's rule. That rule needs one `make signoff` whose own sign-off run passes, and this run's failed on `record` alone. A new `make signoff` with the committed `runs/signoff.csv` has not been run. Every figure that rests on the fakeram views stays an estimate.
 
 The RTL is frozen at commit `3d55a31`: the latency of 18 cycles and the
 register map do not change from here on, and coverage runs in CI.
