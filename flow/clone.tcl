@@ -227,8 +227,10 @@ proc rebuild {original} {
     foreach cell $::cells {
         odb::dbInst_destroy $cell
     }
-    foreach net [lsort -unique $inner] {
-        odb::dbNet_destroy $net
+    # Destroyed nets free their ids for the nets that are created next, so the order is taken
+    # from the names: the handles' strings are memory addresses, which differ between runs.
+    foreach name [lsort -unique [lmap net $inner {$net getName}]] {
+        odb::dbNet_destroy [$::block findNet $name]
     }
     foreach clone $doomed {
         set net [[$clone findITerm QN] getNet]
