@@ -229,8 +229,8 @@ proc rebuild {original} {
     }
     # Destroyed nets free their ids for the nets that are created next, so the order is taken
     # from the names: the handles' strings are memory addresses, which differ between runs.
-    foreach name [lsort -unique [lmap net $inner {$net getName}]] {
-        odb::dbNet_destroy [$::block findNet $name]
+    foreach net_name [lsort -unique [lmap net $inner {$net getName}]] {
+        odb::dbNet_destroy [$::block findNet $net_name]
     }
     foreach clone $doomed {
         set net [[$clone findITerm QN] getNet]
