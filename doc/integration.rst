@@ -38,7 +38,10 @@ views are built from the repository and are not committed.
      - placement and routing of the chip
    * - Timing models
      - ``jorhat_fre_ss.lib``, ``jorhat_fre_tt.lib``, ``jorhat_fre_ff.lib``
-     - chip timing with the block as one cell
+     - chip timing with the block as one cell, max library of each corner
+   * - Early timing models
+     - ``jorhat_fre_ss_early.lib``, ``jorhat_fre_tt_early.lib``, ``jorhat_fre_ff_early.lib``
+     - min library of each corner, for hold at the chip
    * - Logic netlist
      - ``jorhat_fre.v``
      - gate simulation, equivalence and flat timing. Fill, decap and tap cells
@@ -61,6 +64,27 @@ the logic netlist and that corner's parasitics, and without the driving cell
 of the constraints, so the chip's timing adds the driver of each input. The
 kit has one RC rule set, so the three parasitics files come from one
 extraction and only the cell libraries differ between corners.
+
+A timing model has one clock-to-output table per arc, made from the late
+arrival without the derates, so its early figures are too late for hold at
+the chip. Each early model is a copy of its corner's model whose
+clock-to-output tables are moved so that every output bit's rise and fall
+arrival at the 5 fF port load equals the block's flat early arrival with its
+OCV derates, less 0.001 ps. Its ports, clock tree arcs and input checks are
+those of the model. A top level reads the model as the max library and the
+early model as the min library of a corner, in OpenSTA and OpenROAD as
+follows::
+
+   read_liberty -max jorhat_fre_ss.lib
+   read_liberty -min jorhat_fre_ss_early.lib
+
+With the model alone, hold at the chip's inputs fed by the block was
+optimistic by up to 60.4 ps at SS (run views-3 on route-6). At other port
+loads the early tables follow the slope of the model. The model's late
+arrivals leave out the derates and lie up to 21.1 ps before flat timing at SS
+(11.1 ps on the functional outputs), and its input hold checks are the nominal
+figures without OCV and uncertainty. The chip therefore adds a setup margin
+on paths from the block's outputs and a hold margin at the block's inputs.
 
 Every path and arc through a macro is an estimate at every corner, because
 each corner reads the macros' one typical Liberty. The clock arrival at the

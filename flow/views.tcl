@@ -51,6 +51,29 @@ if {[info exists ::env(CORNER)]} {
   read_sdc $model_sdc
   set_propagated_clock [all_clocks]
   write_timing_model -library_name jorhat_fre_$corner $views/jorhat_fre_$corner.lib
+
+  # The model has one clock-to-output table per arc, made from the late arrival without the
+  # derates, so its early figure is too late for hold at the chip. The early model moves each
+  # table to the flat early arrival at the port load. write_timing_model has put the derates and
+  # loads back by now. The arrival is the earliest over all clocks, so an output with arcs from
+  # two clocks would get the earlier figure on both.
+  set arrivals $build/views_early_$corner.txt
+  set table [open $arrivals w]
+  sta::find_timing
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set pin [sta::get_port_pin $port]
+    set rise [get_property $pin arrival_min_rise]
+    set fall [get_property $pin arrival_min_fall]
+    if {![regexp {^-?\d+(\.\d+)?$} $rise] || ![regexp {^-?\d+(\.\d+)?$} $fall]} {
+      error "output $name has no early arrival"
+    }
+    set load [sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port min] + [sta::port_ext_wire_cap $port min]}]]
+    puts $table "$name $rise $fall $load"
+  }
+  close $table
+  exec python3 flow/early_model.py --library jorhat_fre_${corner}_early $views/jorhat_fre_$corner.lib \
+    $arrivals $views/jorhat_fre_${corner}_early.lib >@stdout 2>@stderr
 } else {
   # layout, abstract, netlists, parasitics, constraints and scan order. the folder is written
   # anew, and the models after it.

@@ -312,3 +312,243 @@ the driving cells; nominal is flat without OCV and uncertainty)::
 
 As on route-4, the models' input constraints equal the nominal flat figures,
 and their early clock-to-output lies up to 47.9 ps after the flat figure.
+
+views-3: early models
+=====================
+
+Each corner now has a second model, ``jorhat_fre_<corner>_early.lib``, which a
+top level reads as the min library of that corner. The model that
+``write_timing_model`` writes has one clock-to-output table per arc. OpenSTA
+fills it from the late arrival of the clocked output paths, with the derates
+of the constraints set aside, so the model's early figure at an output is its
+late figure. Hold at the chip's inputs that the block's outputs feed was
+therefore optimistic by up to 60.4 ps at SS. The installed version (OpenSTA
+3.1.0 in OpenROAD 26Q2) has no option for a min model, because
+``write_timing_model`` takes only ``-scene``, ``-library_name`` and
+``-cell_name``.
+
+Method
+------
+
+The corner session of ``flow/views.tcl`` continues after
+``write_timing_model``, which puts the derates and port loads back when it
+ends. For every output bit it takes the earliest rise and fall arrival at the
+port (the pin properties ``arrival_min_rise`` and ``arrival_min_fall``) and the
+port load, and writes them to ``views_early_<corner>.txt`` in the build. These
+are the flat figures of the func constraints without the driving cell, with
+the OCV derates, propagated clocks and the sign-off SPEF.
+
+``flow/early_model.py`` then copies the model under the library name
+``jorhat_fre_<corner>_early``. It adds one constant to every value of each
+clocked output arc's ``cell_rise`` and ``cell_fall`` table. The constant is
+chosen so that the table, read at the load the top level presents (the 5 fF
+port load plus the model pin's own capacitance, 5.16 fF on
+``m_bl_tdata[0]``), equals the flat arrival less 0.001 ps. The 0.001 ps keeps
+the rounding of the written values from placing an arc after the flat
+figure. Transition tables, clock tree arcs and input checks are copied
+unchanged. The script stops when a clocked arc has no arrival, when an
+arrival has no arc, when a table is not a single load axis, and when the model
+has a delay arc that is neither clocked nor a clock tree arc, such as an
+input-to-output arc, which it would not cover.
+
+The shifts ran from -60.4 ps (``m_el_tuser`` rise) to -34.6 ps
+(``reg_rdata[0]`` fall) at SS, from -45.0 to -24.6 ps at TT and from -36.7 to
+-19.2 ps at FF, over 238 arcs of 119 output bits at each corner.
+
+A top level reads both models of a corner::
+
+   read_liberty -max jorhat_fre_ss.lib
+   read_liberty -min jorhat_fre_ss_early.lib
+
+Both OpenROAD (the read-back's abstract session) and OpenSTA 3.1.0 read the
+pair without a warning and gave the same arrivals. The arrival properties
+crash OpenSTA when they are read before any timing update, so the scripts
+call ``sta::find_timing`` first.
+
+Read-back
+---------
+
+The abstract session reads the model with ``-max`` and the early model with
+``-min``, and checks that the early model has the same port bits and
+directions. The abstract session and the flat session without driving cells
+each list the early and late arrival of every output bit for each edge. The
+verdict fails when an early model arrival lies after the flat one at any bit
+and edge. It prints the model's late arrivals that lie before the flat ones
+without failing, because the model is written without the derates.
+
+Results
+-------
+
+The early figure of an output is the earlier of its rise and fall arrivals.
+Before is the single model of views-2, whose tables served both the early
+and the late analysis. After is the pair of models. Nominal is the flat
+netlist without OCV and uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Port
+     - Model early, before (ps)
+     - Model early, after (ps)
+     - Flat early (ps)
+     - Nominal early (ps)
+   * - SS
+     - ``m_bl_tdata[0]``
+     - 356.2
+     - 308.3
+     - 308.3
+     - 324.5
+   * - SS
+     - ``reg_rdata[0]``
+     - 234.5
+     - 199.9
+     - 199.9
+     - 210.4
+   * - SS
+     - ``m_el_tuser``
+     - 474.0
+     - 416.7
+     - 416.7
+     - not measured
+   * - TT
+     - ``m_bl_tdata[0]``
+     - 276.4
+     - 239.7
+     - 239.7
+     - 252.3
+   * - TT
+     - ``reg_rdata[0]``
+     - 174.6
+     - 149.9
+     - 149.9
+     - 157.8
+   * - FF
+     - ``m_bl_tdata[0]``
+     - 234.0
+     - 203.4
+     - 203.4
+     - 214.2
+   * - FF
+     - ``reg_rdata[0]``
+     - 140.8
+     - 121.2
+     - 121.2
+     - 127.6
+
+Over all 119 output bits and both edges, the model early arrival against the
+flat one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Before, largest (ps)
+     - Before, smallest (ps)
+     - After, largest (ps)
+   * - SS
+     - +60.4 (``m_el_tuser`` rise)
+     - +34.6 (``reg_rdata[0]`` fall)
+     - -0.001, no edge later
+   * - TT
+     - +45.0 (``m_el_tuser`` rise)
+     - +24.6 (``reg_rdata[0]`` fall)
+     - -0.001, no edge later
+   * - FF
+     - +36.7 (``m_el_tuser`` rise)
+     - +19.2 (``reg_rdata[0]`` fall)
+     - -0.001, no edge later
+
+The before figures are the late model's arrivals of this run, which the
+single model gives to both analyses. Where views-2 measured the same ports,
+they agree with it. The views-2 check of four ports gave at most 47.9 ps,
+because it did not see ``m_el_tuser``.
+
+The verdict of the read-back::
+
+   corner  bits  early, latest model - flat               late, earliest model - flat
+   ss       119  -0.001 (m_bl_tdata[12] rise), 0 later    -21.1 (scan_out[2] fall), 182 earlier
+   tt       119  -0.001 (scan_out[2] fall), 0 later       -17.2 (scan_out[2] fall), 212 earlier
+   ff       119  -0.001 (scan_out[2] fall), 0 later       -15.2 (scan_out[2] fall), 238 earlier
+
+   read_views: PASS, every view read back at SS, TT and FF with every object matched, early models no later than flat
+
+The late model is not safe for setup either. Its arrival lies before the flat
+late arrival at 182, 212 and 238 of the 238 edges at SS, TT and FF, by up to
+21.1, 17.2 and 15.2 ps on ``scan_out[2]``, and by up to 11.1, 9.3 and 8.5 ps
+on the functional outputs (``m_el_tuser`` fall). The model leaves out the 5%
+late derate, which is about 23 ps on a path of 460 ps. The four ports of
+views-1 and views-2 showed at most 5.1 ps, because there the model lies 6.2
+to 14.2 ps after the nominal flat figure, which offsets most of the derate.
+Read at the model pin's own load (0.16 fF) instead of 5.16 fF, the SS table of
+``m_bl_tdata[0]`` gives the nominal flat figure with the 5 fF load (349.4 ps),
+so ``write_timing_model`` appears to count the port load twice. This was not
+investigated further, and the late model was left as written.
+
+The input checks of the early model are those of the model, the nominal
+figures. They ask 17.3 to 24.8 ps less hold than the flat figures with OCV and
+the 8 ps uncertainty (``s_hdr_tdata[0]`` and ``reg_addr[0]`` in the port
+table), so they are optimistic for the min analysis as well.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Damaged input
+     - Result
+   * - SS early model written from the arrivals plus 5 ps, and the FF early
+       model removed, in one read-back
+     - FAIL, exit 1. At SS all 238 edges are later than flat, each by
+       4.999 ps, and the first ten are listed. ``abstract_ff`` exits 1 on
+       ``cannot read file``, and the verdict reports 119 outputs at FF with
+       one source only. TT passes.
+   * - arrivals of SS without ``reg_ack``
+     - ``flow/early_model.py`` exits 1 with ``no flat early arrival for
+       reg_ack, which has a clocked arc from reg_clk``.
+   * - arrivals of SS with an extra port ``reg_we``
+     - ``flow/early_model.py`` exits 1 with ``no clocked arc for 1 ports with
+       arrivals, first reg_we``.
+   * - SS model with every ``rising_edge`` arc made ``combinational``
+     - ``flow/early_model.py`` exits 1 with ``m_bl_tlast has a combinational
+       delay arc, which the early model does not cover``.
+
+Run
+---
+
+The views were written and read back on a copy of route-6's build and its
+sign-off parasitics, with the scripts of the working tree on commit
+``25a8f68``, on 4 threads. The steps were the commands of the ``views``
+recipe, run directly, because the copy's stamps predate a change to
+``flow/clone.tcl`` and ``make views`` would have rerun the layout from the
+cloning stage::
+
+   BUILD_DIR=<copy of route-6> THREADS=4 openroad -exit -no_init -threads 4 flow/views.tcl
+   BUILD_DIR=<copy of route-6> THREADS=4 CORNER=ss openroad -exit -no_init -threads 4 flow/views.tcl
+   (the same with CORNER=tt and CORNER=ff)
+   BUILD_DIR=<copy of route-6> THREADS=4 scripts/read_views.sh
+
+The views took 116 s, the corners 37, 36 and 39 s, and the read-back 223 s.
+The three late models are identical byte for byte to those of route-6's own
+``make -k signoff``. The func and shift SDC differ from them only in the
+order of the two derate lines of ``fakeregfile_128x64``.
+
+Not checked
+-----------
+
+- The early tables equal the flat arrival at the 5 fF port load only. At
+  other loads they follow the slope of the late model, and no other load was
+  compared.
+- The transition tables are those of the late model. They were not compared
+  with the flat early slews.
+- The input hold arcs are nominal and optimistic, as above, and the late
+  arcs lie up to 21.1 ps before flat timing. Neither was changed.
+- The arrival properties give the earliest arrival over all clocks. Every
+  output has arcs from one clock (85 from ``pix_clk``, 34 from ``reg_clk``),
+  so this is exact here. An output with arcs from two clocks would get the
+  earlier figure on both.
+- The models cover the functional mode only. The figures rest on the
+  typical-only fakeram views and are estimates.
+- ``make views`` itself was not run, and the pair of models was read only by
+  OpenROAD 26Q2 and OpenSTA 3.1.0.

@@ -54,6 +54,45 @@ proc port_timing {source corner port clock} {
   }
 }
 
+# Arrival of every output bit, early and late, each edge. The timing is updated first, because
+# the arrival properties crash the timer when no search has run yet.
+proc output_arrivals {source corner} {
+  sta::find_timing
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set pin [sta::get_port_pin $port]
+    set figures {}
+    foreach property {arrival_min_rise arrival_min_fall arrival_max_rise arrival_max_fall} {
+      set value [get_property $pin $property]
+      if {![regexp {^-?\d+(\.\d+)?$} $value]} {
+        miss "output $name has no $property"
+        set figures {}
+        break
+      }
+      lappend figures $value
+    }
+    if {[llength $figures]} {
+      note output $source $corner $name {*}$figures
+    }
+  }
+}
+
+# port bits of a model with their directions
+proc lib_ports {library} {
+  set ports {}
+  foreach lib_pin [get_lib_pins $library/jorhat_fre/*] {
+    set name [get_name $lib_pin]
+    if {[$lib_pin is_bus]} {
+      foreach bit [get_lib_pins $library/jorhat_fre/$name\[*\]] {
+        lappend ports "[get_name $bit] [get_property $bit direction]"
+      }
+    } else {
+      lappend ports "$name [get_property $lib_pin direction]"
+    }
+  }
+  return [lsort $ports]
+}
+
 proc read_cells {corner} {
   set lib_dir $::platform/lib/NLDM
   set pvt [string toupper $corner]
@@ -70,14 +109,15 @@ proc read_cells {corner} {
 if {$part eq "abstract"} {
   set corner $::env(CORNER)
 
-  # technology, kit cells, the block's abstract and its model
+  # technology, kit cells, the block's abstract, its model and its early model
   foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a
       asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_DFFHQNV2X asap7sc7p5t_DFFHQNH2V2X asap7sc7p5t_DFFHQNV4X
       fakeram_256x64 fakeregfile_128x64} {
     read_lef $platform/lef/$lef.lef
   }
   read_lef $views/jorhat_fre.lef
-  read_liberty $views/jorhat_fre_$corner.lib
+  read_liberty -max $views/jorhat_fre_$corner.lib
+  read_liberty -min $views/jorhat_fre_${corner}_early.lib
 
   # a top level with one block, every block port on a top port of the same name, taken from the
   # netlist view's port declarations
@@ -159,6 +199,20 @@ if {$part eq "abstract"} {
   }
   note ports $corner "$lib_bits Liberty port bits ($buses buses, $scalars scalars), LEF power pins $power_pins"
 
+  # the early model has the same ports
+  set late_ports [lib_ports jorhat_fre_$corner]
+  set early_ports [lib_ports jorhat_fre_${corner}_early]
+  foreach port $late_ports {
+    if {$port ni $early_ports} {
+      miss "port $port of the model is not in the early model"
+    }
+  }
+  foreach port $early_ports {
+    if {$port ni $late_ports} {
+      miss "port $port of the early model is not in the model"
+    }
+  }
+
   # every block pin on a net of the top level
   set block [ord::get_db_block]
   set inst [$block findInst u_block]
@@ -202,6 +256,7 @@ if {$part eq "abstract"} {
   foreach {port clock} $ports {
     port_timing model $corner $port $clock
   }
+  output_arrivals model $corner
 } elseif {$part eq "flat"} {
   set corner $::env(CORNER)
   set mode $::env(MODE)
@@ -254,6 +309,7 @@ if {$part eq "abstract"} {
     foreach {port clock} $ports {
       port_timing flat $corner $port $clock
     }
+    output_arrivals flat $corner
 
     # and once more without on-chip variation and uncertainty
     unset_timing_derate
@@ -279,6 +335,7 @@ if {$part eq "abstract"} {
   }
   set failures 0
   set figures [dict create]
+  set outputs [dict create]
   set slacks {}
   set status [dict create]
   set times [open $work/status]
@@ -324,6 +381,10 @@ if {$part eq "abstract"} {
             port {
               lassign $rest source corner port figure value
               dict set figures [list $corner $port $figure] $source $value
+            }
+            output {
+              lassign $rest source corner port
+              dict set outputs $corner $port $source [lrange $rest 3 end]
             }
             slack {
               lappend slacks $rest
@@ -388,12 +449,78 @@ if {$part eq "abstract"} {
     incr failures
   }
 
+  # An early model arrival after the flat one fails. A late one before the flat one is listed
+  # only, because the model is written without the derates.
+  puts ""
+  puts "output arrivals (ps): the early model's min and the model's max arrival against the flat"
+  puts "netlist with the func constraints less the driving cells, at every output bit and edge"
+  puts [format "%-6s %5s  %-40s %s" corner bits "early, latest model - flat" "late, earliest model - flat"]
+  foreach corner {ss tt ff} {
+    if {![dict exists $outputs $corner]} {
+      puts "read_views: no output arrivals at $corner"
+      incr failures
+      continue
+    }
+    set bits 0
+    set later {}
+    set earlier 0
+    set worst_early {}
+    set worst_late {}
+    set single {}
+    dict for {port found} [dict get $outputs $corner] {
+      if {[lsort [dict keys $found]] ne {flat model}} {
+        lappend single "$port ([dict keys $found])"
+        continue
+      }
+      incr bits
+      set model [dict get $found model]
+      set flat [dict get $found flat]
+      foreach edge {rise fall} early_index {0 1} late_index {2 3} {
+        set early [expr {[lindex $model $early_index] - [lindex $flat $early_index]}]
+        set late [expr {[lindex $model $late_index] - [lindex $flat $late_index]}]
+        if {$worst_early eq "" || $early > [lindex $worst_early 0]} {
+          set worst_early [list $early $port $edge]
+        }
+        if {$worst_late eq "" || $late < [lindex $worst_late 0]} {
+          set worst_late [list $late $port $edge]
+        }
+        if {$early > 0} {
+          lappend later [list $early $port $edge]
+        }
+        if {$late < 0} {
+          incr earlier
+        }
+      }
+    }
+    if {[llength $single]} {
+      puts "read_views: [llength $single] outputs at $corner have one source only, first [lindex $single 0]"
+      incr failures
+    }
+    if {!$bits} {
+      puts "read_views: no output bit compared at $corner"
+      incr failures
+      continue
+    }
+    lassign $worst_early early port edge
+    set early_text [format "%.3f (%s %s), %d later" $early $port $edge [llength $later]]
+    lassign $worst_late late port edge
+    set late_text [format "%.1f (%s %s), %d earlier" $late $port $edge $earlier]
+    puts [format "%-6s %5d  %-40s %s" $corner $bits $early_text $late_text]
+    foreach entry [lrange [lsort -decreasing -real -index 0 $later] 0 9] {
+      lassign $entry early port edge
+      puts [format "read_views: early %s of %s at %s is %.3f ps after the flat arrival" $edge $port $corner $early]
+    }
+    if {[llength $later]} {
+      incr failures
+    }
+  }
+
   puts ""
   if {$failures} {
     puts "read_views: FAIL, $failures sessions or figures failed"
     exit 1
   }
-  puts "read_views: PASS, every view read back at SS, TT and FF with every object matched"
+  puts "read_views: PASS, every view read back at SS, TT and FF with every object matched, early models no later than flat"
   exit 0
 }
 note done
