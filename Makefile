@@ -120,10 +120,11 @@ $(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.odb FORCE
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 	$(call run,flow/gds.sh $(BUILD_DIR),gds)
 
-# hand-off views: abstract, netlist, parasitics, constraints and a timing model for each corner
+# hand-off views: abstract, netlist, parasitics, constraints, and a timing model and an early
+# timing model for each corner
 # The views carry the sign-off command's parasitics, so they follow a sign-off run on the same build.
 $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.gds FORCE
-	$(call stamp,flow/views.tcl flow/views_sdc.tcl flow/scan_order.py scripts/scan_shift.py scripts/gatelevel.py flow/setup.tcl constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(wildcard $(dir $(BUILD_DIR))signoff/$(DESIGN)/parasitics/*.spef),THREADS)
+	$(call stamp,flow/views.tcl flow/views_sdc.tcl flow/early_model.py flow/scan_order.py scripts/scan_shift.py scripts/gatelevel.py flow/setup.tcl constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(wildcard $(dir $(BUILD_DIR))signoff/$(DESIGN)/parasitics/*.spef),THREADS)
 
 $(BUILD_DIR)/views.done: $(BUILD_DIR)/views.stamp
 	$(call run,$(OPENROAD) flow/views.tcl,views)
@@ -152,8 +153,44 @@ prove-mutants:
 early: $(BUILD_DIR)/place.odb
 	signoff run signoff/jorhat_fre.toml --early $(BUILD_DIR)/place.odb
 
+# release 1.1, narrow-range base layer: the frozen sources with eco/narrow_range.patch applied in
+# build/eco/src, its cases in tests/cases/narrow_range, and its bench by the sign-off tool
+ECO_SRC = build/eco/src
+ECO_PATCH = eco/narrow_range.patch
+ECO_CASES = tests/cases/narrow_range
+ECO_BASE_RTL ?= rtl
+
+.PHONY: eco-src eco-cases check-eco-cases bench-eco prove-mutants-eco eco-cases-on-base
+
+# a patch that needs an offset or fuzz no longer fits the frozen sources, so it fails here. the
+# physical design chapter is copied because the specification includes it
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	git ls-files -z -- rtl model tb doc/specification.rst doc/physical.rst | xargs -0 cp --parents -t $(ECO_SRC)
+	patch -p1 -d $(ECO_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $(ECO_PATCH) > build/eco/patch.log 2>&1 \
+	  || { cat build/eco/patch.log; echo "eco-src: $(ECO_PATCH) does not apply"; exit 1; }
+	if grep -E 'offset|fuzz' build/eco/patch.log; then echo "eco-src: $(ECO_PATCH) does not apply cleanly"; exit 1; fi
+
+eco-cases: eco-src
+	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_CASES)
+
+check-eco-cases: eco-cases
+	git diff --exit-code --stat -- $(ECO_CASES)
+
+bench-eco: eco-src
+	signoff run signoff/jorhat_fre_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench-eco
+
+# the 1.0 proofs of the surviving mutants, on the 1.1 sources
+prove-mutants-eco: eco-src
+	python3 scripts/mutants/prove.py -j 4 --root $(ECO_SRC) --out build/eco/mutants
+
+# the 1.1 bench on the 1.0 RTL: the narrow run must fail there
+eco-cases-on-base: eco-src
+	scripts/bench_eco.sh --rtl $(ECO_BASE_RTL) --expect fail narrow
+
 # what CI runs on every landing
-ci: check-cases bench prove-mutants xprop place early check-layout check-sources
+ci: check-cases bench prove-mutants xprop place early check-layout check-sources eco-src check-eco-cases bench-eco
 
 # floorplan and scan targets held on the placed database
 .PHONY: check-layout

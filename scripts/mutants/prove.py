@@ -17,6 +17,7 @@ close, a time limit) is NOT PROVED.
     scripts/mutants/prove.py -j 4            # the four mutants at once
     scripts/mutants/prove.py --break 20      # mutant 20 replaced by a mutation that does change
                                              # an output; the driver must then fail
+    scripts/mutants/prove.py --root build/eco/src   # the same proofs on the narrow-range sources
     MUTANTS_BREAK=20,101 scripts/mutants/prove.py
 
 Tools: yosys (with read_slang), sby, yosys-smtbmc with yices, yosys-abc.
@@ -432,6 +433,7 @@ def prove(number, is_broken, out):
 
 
 def main():
+    global ROOT
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--only", type=int, action="append", choices=sorted(MUTANTS),
                         help="run this mutant only (repeatable)")
@@ -440,7 +442,13 @@ def main():
     parser.add_argument("--out", default=DEFAULT_OUT, help=f"scratch folder (default {DEFAULT_OUT})")
     parser.add_argument("-j", "--jobs", type=int, default=1, help="mutants proved at once (default 1)")
     parser.add_argument("-v", "--verbose", action="store_true", help="print a line per proof step")
+    parser.add_argument("--root", default=ROOT,
+                        help="tree whose rtl/ is proved (default the project's; build/eco/src for release 1.1)")
     args = parser.parse_args()
+
+    ROOT = os.path.abspath(args.root)
+    if not os.path.isfile(os.path.join(ROOT, "rtl", "jorhat_fre.sv")):
+        parser.error(f"--root {args.root}: no rtl/jorhat_fre.sv there")
 
     broken = set(args.broken)
     for item in os.environ.get("MUTANTS_BREAK", "").replace(",", " ").split():
