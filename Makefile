@@ -189,6 +189,99 @@ prove-mutants-eco: eco-src
 eco-cases-on-base: eco-src
 	scripts/bench_eco.sh --rtl $(ECO_BASE_RTL) --expect fail narrow
 
+# release 1.1 layout: the ECO on the 1.0.1 final database. the stages run in a second make, which
+# reads the patched sources that eco-src has just written.
+ECO_SYNTH = build/eco/synth
+ECO_BUILD = build/eco/$(DESIGN)
+ECO_SIGNOFF = build/signoff/$(DESIGN)_eco
+ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
+ECO_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*
+
+.PHONY: eco eco-stages eco-frozen check-eco-frozen eco-signoff eco-signoff-run eco-check-final eco-check-clock eco-check-fanout \
+  eco-scan-shift eco-xprop-gates eco-views eco-read-views
+eco: eco-src $(BUILD_DIR)/final.odb $(BUILD_DIR)/synth.v
+	$(MAKE) eco-stages
+
+eco-stages: $(ECO_BUILD)/final.gds
+
+$(ECO_SYNTH)/synth.stamp: FORCE
+	$(call stamp,flow/synth.tcl $(ECO_RTL),LANES ABC_DELAY)
+
+$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/synth.stamp
+	RTL_FILES="$(ECO_RTL)" BUILD_DIR=$(ECO_SYNTH) yosys -c flow/synth.tcl > $(ECO_SYNTH)/synth.log 2>&1 \
+	  || { tail -30 $(ECO_SYNTH)/synth.log; exit 1; }
+
+# the changed endpoints and their new cones
+$(ECO_BUILD)/cones.stamp: $(ECO_SYNTH)/synth.v $(BUILD_DIR)/synth.v FORCE
+	$(call stamp,flow/eco_cones.py $(ECO_SYNTH)/synth.v $(BUILD_DIR)/synth.v,)
+
+$(ECO_BUILD)/cones.json: $(ECO_BUILD)/cones.stamp
+	python3 flow/eco_cones.py --old $(BUILD_DIR)/synth.v --new $(ECO_SYNTH)/synth.v --out $@ \
+	  --liberty "$(ECO_LIBERTY)" > $(ECO_BUILD)/cones.log 2>&1 || { tail -30 $(ECO_BUILD)/cones.log; exit 1; }
+
+# cones copied into the database, placed with every start cell locked, repaired, routed
+$(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/cones.json $(BUILD_DIR)/final.odb FORCE
+	$(call stamp,flow/eco_rtl.tcl flow/setup.tcl constraints/func.sdc $(ECO_BUILD)/cones.json $(BUILD_DIR)/final.odb,GRT_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN THREADS)
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.stamp
+	BUILD_DIR=$(ECO_BUILD) ECO_BASE=$(BUILD_DIR)/final.odb ECO_PATCH=$(ECO_BUILD)/cones.json \
+	  $(OPENROAD) flow/eco_rtl.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
+
+# fill, final database, netlist and DEF, and the layout stream, by the 1.0 scripts
+$(ECO_BUILD)/final.stamp: $(ECO_BUILD)/eco.odb FORCE
+	$(call stamp,flow/final.tcl flow/setup.tcl constraints/func.sdc $<,THREADS)
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
+	BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/final.tcl > $(ECO_BUILD)/final.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/final.log; exit 1; }
+
+$(ECO_BUILD)/gds.stamp: $(ECO_BUILD)/final.odb FORCE
+	$(call stamp,flow/gds.sh $(ECO_BUILD)/final.def,)
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp
+	flow/gds.sh $(ECO_BUILD) > $(ECO_BUILD)/gds.log 2>&1 || { tail -30 $(ECO_BUILD)/gds.log; exit 1; }
+
+# the removed start cells that the 1.1 sign-off's [frozen] table excepts, written from the ECO's report
+eco-frozen: eco
+	python3 flow/eco_frozen.py $(ECO_BUILD)/eco_cells.txt --out signoff/$(DESIGN)_eco.frozen.toml
+
+check-eco-frozen: eco
+	python3 flow/eco_frozen.py $(ECO_BUILD)/eco_cells.txt --out $(ECO_BUILD)/frozen.toml
+	cmp $(ECO_BUILD)/frozen.toml signoff/$(DESIGN)_eco.frozen.toml
+
+# the 1.1 sign-off and the project's own checks on the ECO's final database
+eco-signoff: check-eco-frozen eco-signoff-run eco-check-final eco-check-clock eco-check-fanout eco-scan-shift eco-xprop-gates \
+  eco-views eco-read-views
+
+eco-signoff-run: eco
+	signoff run signoff/$(DESIGN)_eco.toml
+
+eco-check-final: eco
+	DB=$(ECO_BUILD)/final.odb $(OPENROAD) scripts/check_layout.tcl
+
+eco-check-clock: eco
+	status=0; for corner in SS TT FF; do DB=$(ECO_BUILD)/final.odb CORNER=$$corner SPEF=$(ECO_SIGNOFF)/parasitics/$$corner.spef \
+	  $(OPENROAD) scripts/check_clock.tcl || status=1; done; exit $$status
+
+eco-check-fanout: eco
+	DB=$(ECO_BUILD)/final.odb $(OPENROAD) scripts/check_fanout.tcl
+
+eco-scan-shift: eco
+	python3 scripts/scan_shift.py $(ECO_BUILD)/final.v
+
+eco-xprop-gates: eco
+	python3 scripts/xprop.py --netlist $(ECO_BUILD)/final.v
+
+# the 1.1 hand-off views, after the 1.1 sign-off run that gives their parasitics
+eco-views: eco
+	BUILD_DIR=$(ECO_BUILD) SIGNOFF_DIR=$(ECO_SIGNOFF) $(OPENROAD) flow/views.tcl > $(ECO_BUILD)/views.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/views.log; exit 1; }
+	for corner in ss tt ff; do BUILD_DIR=$(ECO_BUILD) SIGNOFF_DIR=$(ECO_SIGNOFF) CORNER=$$corner $(OPENROAD) flow/views.tcl \
+	  > $(ECO_BUILD)/views_$$corner.log 2>&1 || { tail -30 $(ECO_BUILD)/views_$$corner.log; exit 1; }; done
+
+eco-read-views: eco-views
+	BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS) scripts/read_views.sh
+
 # what CI runs on every landing
 ci: check-cases bench prove-mutants xprop place early check-layout check-sources eco-src check-eco-cases bench-eco
 
@@ -199,7 +292,7 @@ check-layout: $(BUILD_DIR)/place.odb
 
 # sign-off: the command with every check, then the project's own checks. make -k runs them all.
 .PHONY: sources check-sources read-views signoff signoff-run check-final check-clock check-fanout scan-shift xprop xprop-gates
-signoff: check-sources signoff-run check-final check-clock check-fanout scan-shift xprop xprop-gates views read-views
+signoff: check-sources signoff-run check-final check-clock check-fanout scan-shift xprop xprop-gates views read-views eco-signoff
 
 # the bump sites in the sign-off's power sources are written by the grid script, and the committed
 # copy must equal them

@@ -296,7 +296,7 @@ class Design:
                 inner_bit = source[2] if high is None else f"{source[2]}[{min(high, low) + source[3]}]"
                 return self.resolve(cell_type, inner_bit)
             bus = pins[source[2]]
-            return {"inst": self.prefix(module) + source[1], "pin": source[2],
+            return {"inst": layout_name(self.prefix(module) + source[1]), "pin": source[2],
                     "bit": source[3] if len(bus) > 1 else None}
         raise SystemExit(f"{module}: {bit} has no driver")
 
@@ -337,6 +337,7 @@ def cone_module(design, module, name, targets, functions, leaves):
     lines = []
     wires = {}
     outputs = []
+    side = {"gold": "a", "gate": "b"}[name]
 
     def wire(bit):
         if bit in wires:
@@ -375,7 +376,7 @@ def cone_module(design, module, name, targets, functions, leaves):
                 stack.extend(bits)
 
     for bit, (_, cell_name, pin, _), cell_type, pins in order:
-        identifier = name[0] + hashlib.sha1(f"{cell_name}/{pin}".encode()).hexdigest()[:16]
+        identifier = side + hashlib.sha1(f"{cell_name}/{pin}".encode()).hexdigest()[:16]
         wires[bit] = identifier
     for bit, (_, cell_name, pin, _), cell_type, pins in order:
         if cell_type not in functions or pin not in functions[cell_type]:
@@ -386,7 +387,7 @@ def cone_module(design, module, name, targets, functions, leaves):
     for index, (key, bit) in enumerate(sorted(targets.items(), key=lambda item: str(item[0]))):
         outputs.append(f"  assign o{index} = {wires[bit]};")
     declarations = [f"  wire {identifier};" for bit, identifier in wires.items()
-                    if identifier.startswith(name[0])]
+                    if identifier.startswith(side)]
     return name, declarations, lines, outputs
 
 
@@ -427,6 +428,34 @@ def prove_equal(old, new, module, keys, old_ends, new_ends, functions, timeout):
         raise SystemExit(f"{module}: no verdict in the equivalence log")
     proved = {key for index, key in enumerate(keys) if index not in unproven}
     return proved
+
+
+def cone_cells(design, module, bits):
+    # the gates in the fan-in of bits, up to registers, macros, units and ports
+    found = set()
+    stack = list(bits)
+    seen = set()
+    while stack:
+        bit = stack.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        source = design.driver(module, bit)
+        if source[0] != "cell":
+            continue
+        cell_type, pins = design.modules[module].cells[source[1]]
+        if design.is_boundary(cell_type) or source[1] in found:
+            continue
+        found.add(source[1])
+        for pin, pin_bits in pins.items():
+            if pin not in design.output_pins(cell_type, pins):
+                stack.extend(pin_bits)
+    return found
+
+
+def layout_name(name):
+    # the database keeps the brackets of escaped Verilog names escaped
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def split_bit(bit):
@@ -477,7 +506,7 @@ def main():
         key = (module, cell_name)
         if key in cell_names:
             return
-        cell_names[key] = f"{new.prefix(module)}eco_{cell_name}"
+        cell_names[key] = layout_name(f"{new.prefix(module)}eco_{cell_name}")
         cell_type, pins = new.modules[module].cells[cell_name]
         entry = {"name": cell_names[key], "master": cell_type, "pins": {}}
         patch["cells"].append(entry)
@@ -511,17 +540,38 @@ def main():
         if not changed:
             continue
         patch["modules"][module] = len(changed)
+        changed_keys = {key for key, _, _ in changed}
+        kept = cone_cells(old, module, [bit for key, (_, bit) in old_ends.items() if key not in changed_keys])
+        dead = cone_cells(old, module, [old_ends[key][1] for key in changed_keys]) - kept
+        patch["dead_cells"] = patch.get("dead_cells", 0) + len(dead)
         for key, old_cell, new_bit in changed:
             if old_cell is None:
                 raise SystemExit(f"{module}: output {key[1]} changed, which the layout ECO does not handle")
             _, pins = old.modules[module].cells[old_cell]
             bus = pins[key[1]]
             patch["endpoints"].append({
-                "inst": old.prefix(module) + old_cell,
+                "inst": layout_name(old.prefix(module) + old_cell),
                 "pin": key[1],
                 "bit": key[2] if len(bus) > 1 else None,
                 "source": net_of(module, new_bit),
             })
+
+    # leaves are named as the start netlist names them, since synthesis may rename a register's kind
+    start_names = {}
+    for module_name, module in old.modules.items():
+        for cell_name in module.cells:
+            full = layout_name(old.prefix(module_name) + cell_name)
+            start_names[full] = full
+            start_names.setdefault(layout_name(old.prefix(module_name) + register_name(cell_name)), full)
+    connections = [endpoint["source"] for endpoint in patch["endpoints"]]
+    connections += [connection for entry in patch["cells"] for connection in entry["pins"].values()]
+    for connection in connections:
+        if "inst" in connection:
+            base = re.sub(r"\$_\w+_$", "", connection["inst"])
+            name = start_names.get(connection["inst"]) or start_names.get(base)
+            if name is None:
+                raise SystemExit(f"leaf {connection['inst']} is not in the start netlist")
+            connection["inst"] = name
 
     for entry in patch["cells"]:
         for pin, connection in entry["pins"].items():
@@ -534,8 +584,11 @@ def main():
     masters = {}
     for entry in patch["cells"]:
         masters[entry["master"]] = masters.get(entry["master"], 0) + 1
+    leaves = {json.dumps(connection, sort_keys=True) for connection in connections if "net" not in connection}
+    patch["leaves"] = len(leaves)
     print(f"eco cones: {len(patch['endpoints'])} endpoints changed in {len(patch['modules'])} modules, "
-          f"{len(patch['cells'])} cells in their cones")
+          f"{len(patch['cells'])} cells in their new cones, {len(leaves)} leaves, "
+          f"{patch.get('dead_cells', 0)} synthesized cells only in their old cones")
     for module, count in sorted(patch["modules"].items()):
         print(f"  {module}: {count} endpoints")
     for endpoint in patch["endpoints"]:

@@ -1,5 +1,40 @@
-include = ["signoff/jorhat_fre.limits.toml", "signoff/jorhat_fre.sources.toml"]
+include = ["signoff/jorhat_fre.limits.toml", "signoff/jorhat_fre.sources.toml", "signoff/jorhat_fre_eco.frozen.toml"]
 design = "eco/design.json"
+
+# release 1.1 is the 1.0.1 database with the ECO of eco/narrow_range.patch
+[vars]
+base = "build/jorhat_fre"
+eco = "build/eco/jorhat_fre"
+
+[files]
+synth = "build/eco/synth/synth.v"
+odb = "$eco/final.odb"
+gds = "$eco/final.gds"
+
+# The ECO's targets come from the patch's synthesized cones (make eco: build/eco/jorhat_fre/cones.log):
+# 28 endpoints change, their new cones hold 234 cells with 68 leaves, and 70 synthesized cells lie only
+# in their old cones. Cells added are the new cones with a fifth more for repair buffers, cells removed
+# the old cones with half again for the layout's repair and hold buffers on them, and rerouted nets the
+# new cones' outputs, leaves and endpoints with half again for neighbours that the router moves.
+[[goal]]
+figure = "cells_added"
+max = 281
+
+[[goal]]
+figure = "cells_removed"
+max = 105
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 495
 
 [[mode]]
 name = "func"
