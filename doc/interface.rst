@@ -15,7 +15,10 @@ Ports
 =====
 
 Widths are given for ``LANES`` = 2, the configuration that is built and
-signed off.
+signed off. The ports, registers and timing are the same in releases 1.0,
+1.0.1 and 1.1. In release 1.1 (``rtl/`` with ``eco/narrow_range.patch``) the
+base-layer samples on ``m_bl_tdata`` are narrow range, luma 64 to 940 and
+chroma 64 to 960, and the enhancement layer is computed from them.
 
 .. list-table::
    :header-rows: 1

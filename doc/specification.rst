@@ -545,4 +545,23 @@ a copy, and read through synchronizers. ``FRAME_DROPPED`` is set by a start of
 frame that starts a frame that is not counted. ``PIX_DEFAULTS`` is set by a
 pixel reset and cleared by a copy.
 
+Releases
+========
+
+Releases 1.0 and 1.0.1 have the full-range base layer given above, and
+``rtl/`` implements them. Release 1.1 takes narrow-range 10-bit video
+(ITU-R BT.2100) for the base layer, luma codes 64 to 940 and chroma codes 64
+to 960::
+
+   BL_Y = clip(code + ((slope * f + 2) >> 2), 64, 940)
+   BL_C = clip(512 + o + (((C - 2048) * g + 8192) >> 14), 64, 960)
+
+The line buffer, the 2x2 average, both predictors and so the residuals and the
+enhancement layer take the clipped base layer, exactly as a decoder sees it.
+Formats, the register map, the latency of 18 cycles and the throughput do not
+change. Release 1.1 is ``rtl/`` with ``eco/narrow_range.patch`` applied, which
+also carries the model, the bench and the copy of this specification with the
+1.1 rules in place. ``make eco-src`` writes the patched sources to
+``build/eco/src``.
+
 .. include:: physical.rst
