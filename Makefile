@@ -120,11 +120,11 @@ $(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.odb FORCE
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 	$(call run,flow/gds.sh $(BUILD_DIR),gds)
 
-# hand-off views: abstract, netlist, parasitics, constraints, and a timing model and an early
-# timing model for each corner
+# hand-off views: abstract, netlist, parasitics, constraints, and a late and an early timing
+# model for each corner
 # The views carry the sign-off command's parasitics, so they follow a sign-off run on the same build.
 $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.gds FORCE
-	$(call stamp,flow/views.tcl flow/views_sdc.tcl flow/early_model.py flow/scan_order.py scripts/scan_shift.py scripts/gatelevel.py flow/setup.tcl constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(wildcard $(dir $(BUILD_DIR))signoff/$(DESIGN)/parasitics/*.spef),THREADS)
+	$(call stamp,flow/views.tcl flow/views_sdc.tcl flow/model_bounds.py flow/scan_order.py scripts/scan_shift.py scripts/gatelevel.py flow/setup.tcl constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(wildcard $(dir $(BUILD_DIR))signoff/$(DESIGN)/parasitics/*.spef),THREADS)
 
 $(BUILD_DIR)/views.done: $(BUILD_DIR)/views.stamp
 	$(call run,$(OPENROAD) flow/views.tcl,views)

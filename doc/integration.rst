@@ -65,26 +65,36 @@ of the constraints, so the chip's timing adds the driver of each input. The
 kit has one RC rule set, so the three parasitics files come from one
 extraction and only the cell libraries differ between corners.
 
-A timing model has one clock-to-output table per arc, made from the late
-arrival without the derates, so its early figures are too late for hold at
-the chip. Each early model is a copy of its corner's model whose
-clock-to-output tables are moved so that every output bit's rise and fall
-arrival at the 5 fF port load equals the block's flat early arrival with its
-OCV derates, less 0.001 ps. Its ports, clock tree arcs and input checks are
-those of the model. A top level reads the model as the max library and the
-early model as the min library of a corner, in OpenSTA and OpenROAD as
-follows::
+Both models of a corner are written from the one model of
+``write_timing_model``, whose arcs are nominal, and are then moved to the
+block's flat timing with its OCV derates at the 5 fF port load. The late
+model's clock-to-output arcs give each output bit's flat late arrival plus
+0.001 ps, and the early model's its flat early arrival less 0.001 ps, for
+each edge. Both models carry the same input checks. Each setup and hold
+figure is the flat requirement of that input bit and edge against the
+arrival of the clock at the block's clock port, plus 0.001 ps. A top level
+reads the late model as the max library and the early model as the min
+library of a corner, in OpenSTA and OpenROAD as follows::
 
    read_liberty -max jorhat_fre_ss.lib
    read_liberty -min jorhat_fre_ss_early.lib
 
-With the model alone, hold at the chip's inputs fed by the block was
-optimistic by up to 60.4 ps at SS (run views-3 on route-6). At other port
-loads the early tables follow the slope of the model. The model's late
-arrivals leave out the derates and lie up to 21.1 ps before flat timing at SS
-(11.1 ps on the functional outputs), and its input hold checks are the nominal
-figures without OCV and uncertainty. The chip therefore adds a setup margin
-on paths from the block's outputs and a hold margin at the block's inputs.
+OpenSTA then takes the setup checks from the late model and the hold checks
+from the early model. The models leave out the clock uncertainty of the
+block's constraints, because the chip applies its own uncertainty to every
+path through the block. The chip must propagate its clocks, because with
+ideal clocks OpenSTA shifts every figure by the models' clock tree arcs,
+which are nominal.
+
+Read back with both models, no arrival and no check of any port bit was
+optimistic against flat timing at SS, TT or FF (run views-4 on route-6).
+With the unmoved models, the late arrivals lay up to 21.1 ps before flat
+timing, the setup checks up to 58.2 ps and the hold checks up to 20.7 ps
+below it, at SS. The bounds hold at the 5 fF port load and for an ideal
+input edge. At other loads the arcs follow the slope of the nominal tables,
+which leave out the late derate, and the checks do not follow the slew of
+the chip's drivers. A heavier load or a slow driver therefore needs its own
+margin at the chip.
 
 Every path and arc through a macro is an estimate at every corner, because
 each corner reads the macros' one typical Liberty. The clock arrival at the

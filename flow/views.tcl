@@ -50,30 +50,79 @@ if {[info exists ::env(CORNER)]} {
   set ::clock_tree_built 1
   read_sdc $model_sdc
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name jorhat_fre_$corner $views/jorhat_fre_$corner.lib
+  set model $build/views_model_$corner.lib
+  write_timing_model -library_name jorhat_fre_$corner $model
 
-  # The model has one clock-to-output table per arc, made from the late arrival without the
-  # derates, so its early figure is too late for hold at the chip. The early model moves each
-  # table to the flat early arrival at the port load. write_timing_model has put the derates and
-  # loads back by now. The arrival is the earliest over all clocks, so an output with arcs from
-  # two clocks would get the earlier figure on both.
-  set arrivals $build/views_early_$corner.txt
-  set table [open $arrivals w]
+  # write_timing_model sets the derates and port loads aside and fills each clocked output arc from
+  # the late arrival, so its late and early arcs and its input checks are all nominal. The flat
+  # figures below are taken with the derates and loads back in place. The uncertainty is set to 0,
+  # because the chip applies its own to every path through the block.
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold 0 [all_clocks]
+  set bounds $build/views_bounds_$corner.txt
+  set table [open $bounds w]
   sta::find_timing
+
+  # arrivals of every output bit. each is the extreme over all clocks, so an output with arcs from
+  # two clocks would get the same figure on both.
   foreach port [all_outputs] {
     set name [get_full_name $port]
     set pin [sta::get_port_pin $port]
-    set rise [get_property $pin arrival_min_rise]
-    set fall [get_property $pin arrival_min_fall]
-    if {![regexp {^-?\d+(\.\d+)?$} $rise] || ![regexp {^-?\d+(\.\d+)?$} $fall]} {
-      error "output $name has no early arrival"
+    set figures {}
+    foreach property {arrival_min_rise arrival_min_fall arrival_max_rise arrival_max_fall} {
+      set value [get_property $pin $property]
+      if {![regexp {^-?\d+(\.\d+)?$} $value]} {
+        error "output $name has no $property"
+      }
+      lappend figures $value
     }
     set load [sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port min] + [sta::port_ext_wire_cap $port min]}]]
-    puts $table "$name $rise $fall $load"
+    puts $table "output $name [join $figures] $load"
+  }
+
+  # Setup and hold requirement of every data input bit at each edge, relative to its clock port:
+  # data delay from the port less the capture clock arrival, plus the library check, the largest
+  # over every endpoint. Setup takes the late data and early clock, hold the reverse.
+  set limit 100000
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    foreach check {setup hold} side {max min} {
+      set found [dict create]
+      foreach edge {rise fall} {
+        set ends [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count $limit -endpoint_path_count 4]
+        if {[llength $ends] >= $limit} {
+          error "$name has $limit or more $check paths, more than the search returns"
+        }
+        foreach end $ends {
+          if {[$end target_clk] eq "NULL" || [[$end pin] is_top_level_port]
+              || !([$end is_check] || [$end is_path_delay])} {
+            error "$name reaches [get_full_name [$end pin]], which is no register check and which the models do not cover"
+          }
+          set clock_edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
+          set key "${check}_$clock_edge [get_name [$end target_clk]]"
+          set delay [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+          if {$side eq "max"} {
+            set required [expr {($delay - [$end target_clk_delay] + [$end margin]) * 1e12}]
+          } else {
+            set required [expr {([$end target_clk_delay] - $delay + [$end margin]) * 1e12}]
+          }
+          if {![dict exists $found $key $edge] || $required > [dict get $found $key $edge]} {
+            dict set found $key $edge $required
+          }
+        }
+      }
+      dict for {key edges} $found {
+        set figures [lmap edge {rise fall} {
+          expr {[dict exists $edges $edge] ? [format %.6f [dict get $edges $edge]] : "-"}
+        }]
+        puts $table "check $name $key [join $figures]"
+      }
+    }
   }
   close $table
-  exec python3 flow/early_model.py --library jorhat_fre_${corner}_early $views/jorhat_fre_$corner.lib \
-    $arrivals $views/jorhat_fre_${corner}_early.lib >@stdout 2>@stderr
+
+  exec python3 flow/model_bounds.py $model $bounds --late jorhat_fre_$corner $views/jorhat_fre_$corner.lib \
+    --early jorhat_fre_${corner}_early $views/jorhat_fre_${corner}_early.lib >@stdout 2>@stderr
 } else {
   # layout, abstract, netlists, parasitics, constraints and scan order. the folder is written
   # anew, and the models after it.

@@ -552,3 +552,314 @@ Not checked
   typical-only fakeram views and are estimates.
 - ``make views`` itself was not run, and the pair of models was read only by
   OpenROAD 26Q2 and OpenSTA 3.1.0.
+
+views-4: bounded models
+=======================
+
+After views-3 the early model was safe for hold at the chip's inputs, but the
+rest of the hand-off timing was optimistic. The late model's clock-to-output
+arcs lay before the flat late arrival, and the setup and hold checks of both
+models were the nominal figures without OCV. Both models are now bounded by
+the flat timing of the block at every port bit and edge, with the block's
+OCV derates and without clock uncertainty.
+
+Method
+------
+
+The corner session of ``flow/views.tcl`` writes the model of
+``write_timing_model`` to ``views_model_<corner>.lib`` in the build. With the
+derates and port loads back in place and the clock uncertainty set to 0, it
+then writes ``views_bounds_<corner>.txt`` with two kinds of line. For every
+output bit it records the early and late arrival of each edge at the port
+and the port load. For every data input bit it records the setup and hold
+requirement of each data edge against each capture clock. The requirement
+is relative to the arrival of the clock at the block's clock port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Requirement, the largest over every endpoint the input reaches
+   * - Setup
+     - late data delay from the input port, less the early capture clock arrival, plus the library setup time
+   * - Hold
+     - late capture clock arrival, less the early data delay from the input port, plus the library hold time
+
+The paths are found with ``find_timing_paths -rise_from`` or ``-fall_from``
+the port, with the four worst paths at every endpoint. ``write_timing_model``
+uses the same definition for the checks it writes, but without the derates.
+An input that reaches an output port, or an endpoint without a
+capture clock, stops the script, because neither model has arcs for it.
+
+``flow/model_bounds.py`` replaces ``flow/early_model.py``. It writes both
+models of the corner from the one model of ``write_timing_model``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - ``jorhat_fre_<corner>.lib`` (late)
+     - ``jorhat_fre_<corner>_early.lib`` (early)
+   * - Clocked output, ``cell_rise`` and ``cell_fall``
+     - table moved to the flat late arrival plus 0.001 ps at the port load
+     - table moved to the flat early arrival less 0.001 ps at the port load
+   * - Setup and hold, ``rise_constraint`` and ``fall_constraint``
+     - flat requirement plus 0.001 ps
+     - flat requirement plus 0.001 ps
+   * - Transitions and clock tree arcs
+     - as written
+     - as written
+
+The port load is the 5 fF of the constraints plus the model pin's own
+capacitance. The 0.001 ps keeps the rounding of the written values from
+placing a figure on the optimistic side. The script stops when a model arc
+has no flat figure, when a flat figure has no model arc, when an edge is
+present on one side only, when a check is not a scalar or an output table
+not a single load axis, and when the model has a delay arc that is neither
+clocked nor a clock tree arc.
+
+The flat requirements leave out the 28 ps setup and 8 ps hold uncertainty of
+the func constraints. A chip that times a path into the block applies its own
+uncertainty to the whole path at the model's check. With the block's
+uncertainty in the model as well, the same clock would carry two
+uncertainties. No case was found in which the flat figure has to include it.
+
+The arcs moved by these amounts, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Late clocked outputs
+     - Setup checks
+     - Hold checks
+   * - SS
+     - -2.7 (``reg_rdata[0]`` rise) to +21.1 (``scan_out[2]`` fall)
+     - +6.2 (``reg_rst_n`` rise) to +58.2 (``reg_addr[5]`` fall)
+     - +8.4 (``reg_wdata[19]`` rise) to +20.7 (``s_hdr_tdata[46]`` fall)
+   * - TT
+     - -0.8 to +17.2
+     - +4.9 to +41.9
+     - +6.5 to +15.3
+   * - FF
+     - +0.2 to +15.2
+     - +4.3 to +32.6
+     - +5.4 to +12.8
+
+Every corner has 238 clocked output arcs on 119 output bits, 206 setup edges
+on 103 input bits and 202 hold edges on 101 input bits. ``scan_en`` has no
+check, because the func constraints hold it with case analysis, and the
+resets ``pix_rst_n`` and ``reg_rst_n`` have no hold check. The early arcs are
+those of views-3, and the early models differ from views-3 only in their
+checks and comment.
+
+Read-back
+---------
+
+The abstract session reads the late model with ``-max`` and the early model
+with ``-min``, as a chip does. After the four-port table it launches every
+data input from both clocks at 0 ps, with the two clocks asynchronous, and
+takes each input bit's setup and hold requirement by the definition above.
+Without the asynchronous groups OpenSTA times the paths from one clock to the
+other over many cycles (``STA-1010``, no common period) and the figures are
+meaningless. The flat session without driving cells takes the same figures
+from the netlist with the uncertainty set to 0.
+
+OpenSTA takes the setup checks from the max library and the hold checks from
+the min library, so the hold checks of the late model and the setup checks
+of the early model are not timed in the abstract session. The session
+therefore also compares the check groups of the two model files as text and
+fails unless every pin, clock, check type, edge and value is the same.
+
+The verdict fails at a bit and edge where the late model's arrival lies
+before the flat late arrival, the early model's after the flat early arrival,
+or a model check below the flat requirement. It fails as well when a figure
+is present on one side only, when a check is against a different clock, and
+when an input other than ``scan_en`` and the two resets has no check.
+
+Results
+-------
+
+Before is the pair of views-3 models, read back with the new verdict. After
+is the pair of this run. Each figure is the model less flat, the lowest over
+every bit and edge for late, setup and hold, and the highest for early:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Late (ps)
+     - Early (ps)
+     - Setup (ps)
+     - Hold (ps)
+   * - SS before
+     - -21.104 (``scan_out[2]`` fall), 182 of 238 edges
+     - -0.001
+     - -58.186 (``reg_addr[5]`` fall), 206 of 206 edges
+     - -20.671 (``s_hdr_tdata[46]`` fall), 202 of 202 edges
+   * - SS after
+     - +0.001
+     - -0.001
+     - +0.001
+     - +0.001
+   * - TT before
+     - -17.210 (``scan_out[2]`` fall), 212 of 238 edges
+     - -0.001
+     - -41.868 (``reg_addr[5]`` rise), 206 of 206 edges
+     - -15.326 (``s_hdr_tdata[46]`` fall), 202 of 202 edges
+   * - TT after
+     - +0.001
+     - -0.001
+     - +0.001
+     - +0.001
+   * - FF before
+     - -15.187 (``scan_out[2]`` fall), 238 of 238 edges
+     - -0.001
+     - -32.568 (``reg_addr[5]`` rise), 206 of 206 edges
+     - -12.764 (``s_hdr_tvalid`` fall), 202 of 202 edges
+   * - FF after
+     - +0.001
+     - -0.001
+     - +0.001
+     - +0.001
+
+The edge counts are the optimistic edges. After, every difference of every
+bit and edge lies within 0.0005 ps of +0.001 ps (late, setup, hold) or
+-0.001 ps (early), so at the port load the models add nothing to the flat
+timing beyond the 0.001 ps. The verdict of the final run::
+
+   corner  bits  early, latest model - flat               late, earliest model - flat
+   ss       119  -0.001 (m_bl_tdata[12] rise), 0 later    0.001 (m_bl_tuser fall), 0 earlier
+   tt       119  -0.001 (scan_out[2] fall), 0 later       0.001 (m_bl_tdata[10] fall), 0 earlier
+   ff       119  -0.001 (scan_out[2] fall), 0 later       0.001 (m_bl_tdata[26] fall), 0 earlier
+
+   corner  bits  setup, lowest model - flat               hold, lowest model - flat
+   ss       104  0.001 (reg_addr[6] rise), 0 below        0.001 (reg_addr[3] rise), 0 below
+   tt       104  0.001 (reg_wdata[7] fall), 0 below       0.001 (reg_req fall), 0 below
+   ff       104  0.001 (reg_wdata[10] fall), 0 below      0.001 (reg_wdata[17] rise), 0 below
+
+   read_views: PASS, every view read back at SS, TT and FF with every object matched, models bounded by flat timing at every port bit
+
+The four-port table measures the same ports in another way, from the worst
+slack between the port and its clock with the uncertainty of the func
+constraints. There the model's setup now lies 28.0 ps and its hold 8.0 ps
+below the flat figure at every corner, which is the uncertainty left
+out, and its late and early arrivals equal the flat ones to 0.1 ps.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Damaged input
+     - Result
+   * - In one read-back, every clocked arc of the SS late model moved 5 ps
+       earlier, the hold check of ``s_hdr_tdata[0]`` in the TT early model
+       and the setup check of ``reg_addr[5]`` in the FF late model each
+       lowered by 1 ps
+     - FAIL, exit 1. At SS all 238 late edges lie 4.999 ps before flat. At
+       TT both hold edges of ``s_hdr_tdata[0]``, and at FF both setup edges of
+       ``reg_addr[5]``, lie 0.999 ps below the flat requirement.
+   * - In one read-back, the setup check of ``reg_we`` removed from the TT
+       late model, every hold check of the SS late model and every setup
+       check of the FF early model lowered by 5 ps
+     - FAIL, exit 1, at TT only, before the text comparison of the two
+       models was added. The TT abstract session reports ``STA-1111``
+       (the early model's setup group of ``reg_we`` is not in the late
+       model), and the verdict reports the setup of ``reg_we`` missing from
+       the model. SS and FF passed, because the lowered checks were the
+       copies that OpenSTA does not time.
+   * - The same inputs, after the text comparison was added
+     - FAIL, exit 1, at every corner. Each abstract session reports that the
+       input checks of the two models differ, at SS from the hold of
+       ``reg_req`` (5.17871 and 10.17871 ps) and at FF from the setup of
+       ``pix_rst_n``. TT fails as before as well.
+   * - bounds of SS without the setup line of ``reg_we``
+     - ``flow/model_bounds.py`` exits 1 with ``no flat setup_rising rise
+       requirement for reg_we from reg_clk``.
+   * - bounds of SS with a setup line for a port ``reg_wr``
+     - exits 1 with ``no model check for 2 flat requirements, first reg_wr
+       setup_rising reg_clk fall``.
+   * - bounds of SS without the fall edge of the hold of ``s_hdr_tdata[0]``
+     - exits 1 with ``no flat hold_rising fall requirement for
+       s_hdr_tdata[0] from pix_clk``.
+   * - bounds of SS without the line of ``reg_ack``
+     - exits 1 with ``no flat arrival for reg_ack, which has a clocked arc
+       from reg_clk``.
+   * - bounds of SS with the setup of ``reg_we`` against ``pix_clk``
+     - exits 1 with ``no flat setup_rising rise requirement for reg_we from
+       reg_clk``.
+   * - SS model with every ``rising_edge`` arc made ``combinational``
+     - exits 1 with ``m_bl_tlast has a combinational delay arc, which the
+       models do not cover``.
+   * - SS model with the setup of ``pix_rst_n`` as a table
+     - exits 1 with ``pix_rst_n setup_rising rise from pix_clk is a table,
+       not a scalar``.
+
+Run
+---
+
+The views were written and read back on the copy of route-6's build and its
+sign-off parasitics that views-3 used, with the scripts of the working tree
+on commit ``b96382e``, on 4 threads. As in views-3, the commands of the
+``views`` recipe were run directly, because ``make views`` would have rerun
+the layout on the copy::
+
+   BUILD_DIR=<copy of route-6> THREADS=4 openroad -exit -no_init -threads 4 flow/views.tcl
+   BUILD_DIR=<copy of route-6> THREADS=4 CORNER=ss openroad -exit -no_init -threads 4 flow/views.tcl
+   (the same with CORNER=tt and CORNER=ff)
+   BUILD_DIR=<copy of route-6> THREADS=4 scripts/read_views.sh
+
+The before figures come from the new ``scripts/read_views.sh``, before the
+text comparison of the two models was added, on the views-3 views of the
+same copy. The models that ``write_timing_model`` wrote
+in this run are identical byte for byte to the views-3 models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Peak memory
+   * - ``flow/views.tcl`` without ``CORNER``
+     - 108 s
+     - 1.8 GB
+   * - ``flow/views.tcl`` with ``CORNER`` ss, tt and ff
+     - 84 s, 84 s and 86 s (37 to 39 s in views-3)
+     - 2.3 to 2.5 GB
+   * - ``scripts/read_views.sh``
+     - 326 s, of which each flat session without driving cells took 59 to
+       64 s (62 to 73 s in the final run, whose sessions took 335 s in all)
+     -
+
+The corner sessions and the flat sessions take longer than in views-3
+because of the 416 path searches for the input checks.
+
+Not checked
+-----------
+
+- The bounds hold at the 5 fF port load and with the ideal input slew of
+  the undriven flat ports. At other loads the clocked tables follow the slope
+  of the nominal model, which leaves out the late derate on the added delay
+  (5% of the 220 ps that 92 fF adds to ``m_bl_tdata[0]`` at SS is 11 ps). The
+  checks are scalars and do not follow the slew of the chip's drivers.
+- The transition tables and the clock tree arcs are the nominal figures of
+  ``write_timing_model``. The clock tree arcs matter only to a chip with ideal
+  clocks, which must not be used with these models.
+- The hold checks of the late model and the setup checks of the early model
+  are compared with the other model as text, but they are not timed.
+- The verdict's flat figures use the same definition as ``flow/views.tcl``,
+  though in another timer session from the written constraints. A wrong
+  definition would pass both. The four-port table is the only measurement by
+  another method.
+- Whether a chip's ``set_timing_derate -cell_delay`` is applied again to the
+  model's arcs was not tried. It would make the figures more pessimistic,
+  not less.
+- No input here has checks against two clocks. The scripts keep such checks
+  apart by clock, but this was not exercised. The error of ``flow/views.tcl``
+  for an input that reaches an output port or an unclocked endpoint was not
+  exercised either.
+- The models cover the functional mode only. The figures rest on the
+  typical-only fakeram views and are estimates.
+- ``make views`` and ``make read-views`` themselves were not run.

@@ -77,6 +77,52 @@ proc output_arrivals {source corner} {
   }
 }
 
+# Setup and hold requirement of every data input bit at each edge, relative to its clock port,
+# the largest over every endpoint: data delay from the port less the capture clock arrival, plus
+# the library check. An input with no path for a check is listed with "none".
+proc input_checks {source corner} {
+  set limit 100000
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    foreach check {setup hold} side {max min} {
+      set found [dict create]
+      foreach edge {rise fall} {
+        set ends [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count $limit -endpoint_path_count 4]
+        if {[llength $ends] >= $limit} {
+          miss "$name has $limit or more $check paths"
+        }
+        foreach end $ends {
+          if {[$end target_clk] eq "NULL" || [[$end pin] is_top_level_port]
+              || !([$end is_check] || [$end is_path_delay])} {
+            miss "$name reaches [get_full_name [$end pin]], which is no register check"
+            continue
+          }
+          set clock_edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
+          set key "${check}_$clock_edge [get_name [$end target_clk]]"
+          set delay [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+          if {$side eq "max"} {
+            set required [expr {$delay - [$end target_clk_delay] + [$end margin]}]
+          } else {
+            set required [expr {[$end target_clk_delay] - $delay + [$end margin]}]
+          }
+          if {![dict exists $found $key $edge] || $required > [dict get $found $key $edge]} {
+            dict set found $key $edge $required
+          }
+        }
+      }
+      if {![dict size $found]} {
+        note check $source $corner $name $check none
+      }
+      dict for {key edges} $found {
+        set figures [lmap edge {rise fall} {
+          expr {[dict exists $edges $edge] ? [format %.4f [expr {[dict get $edges $edge] * 1e12}]] : "-"}
+        }]
+        note check $source $corner $name $check $key {*}$figures
+      }
+    }
+  }
+}
+
 # port bits of a model with their directions
 proc lib_ports {library} {
   set ports {}
@@ -91,6 +137,26 @@ proc lib_ports {library} {
     }
   }
   return [lsort $ports]
+}
+
+# input checks of a model file as pin, clock, check type, edge and value, in the file's order
+proc lib_checks {path} {
+  set checks {}
+  set pin ""
+  set related ""
+  set kind ""
+  set source [open $path]
+  while {[gets $source line] >= 0} {
+    regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin
+    regexp {^\s*related_pin : "([^"]+)";$} $line -> related
+    regexp {^\s*timing_type : (\w+);$} $line -> kind
+    if {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+      gets $source values
+      lappend checks [list $pin $related $kind $edge [string trim $values]]
+    }
+  }
+  close $source
+  return $checks
 }
 
 proc read_cells {corner} {
@@ -213,6 +279,22 @@ if {$part eq "abstract"} {
     }
   }
 
+  # The timer takes setup from the max library and hold from the min library, so the hold checks
+  # of the late model and the setup checks of the early model are never timed here. They are
+  # compared as text instead, because a tool may take either from either model.
+  set late_checks [lib_checks $views/jorhat_fre_$corner.lib]
+  set early_checks [lib_checks $views/jorhat_fre_${corner}_early.lib]
+  if {![llength $late_checks]} {
+    miss "the model has no input check"
+  }
+  foreach late $late_checks early $early_checks {
+    if {$late ne $early} {
+      miss "input checks of the two models differ, first {$late} and {$early}"
+      break
+    }
+  }
+  note models $corner "[llength $late_checks] input check edges in the model, [llength $early_checks] in the early model"
+
   # every block pin on a net of the top level
   set block [ord::get_db_block]
   set inst [$block findInst u_block]
@@ -257,6 +339,14 @@ if {$part eq "abstract"} {
     port_timing model $corner $port $clock
   }
   output_arrivals model $corner
+
+  # Every data input is launched by both clocks, so that each check of the model is reached. The
+  # clocks are made asynchronous, because the paths between them are timed over many cycles and
+  # give meaningless figures.
+  set_input_delay 0 -clock pix_clk [all_inputs -no_clocks]
+  set_input_delay 0 -clock reg_clk -add_delay [all_inputs -no_clocks]
+  set_clock_groups -asynchronous -group pix_clk -group reg_clk
+  input_checks model $corner
 } elseif {$part eq "flat"} {
   set corner $::env(CORNER)
   set mode $::env(MODE)
@@ -311,10 +401,13 @@ if {$part eq "abstract"} {
     }
     output_arrivals flat $corner
 
-    # and once more without on-chip variation and uncertainty
-    unset_timing_derate
+    # input checks without the uncertainty, which the chip applies to the whole path
     set_clock_uncertainty -setup 0 [all_clocks]
     set_clock_uncertainty -hold 0 [all_clocks]
+    input_checks flat $corner
+
+    # and once more without on-chip variation
+    unset_timing_derate
     foreach {port clock} $ports {
       port_timing nominal $corner $port $clock
     }
@@ -336,6 +429,7 @@ if {$part eq "abstract"} {
   set failures 0
   set figures [dict create]
   set outputs [dict create]
+  set checks [dict create]
   set slacks {}
   set status [dict create]
   set times [open $work/status]
@@ -386,13 +480,23 @@ if {$part eq "abstract"} {
               lassign $rest source corner port
               dict set outputs $corner $port $source [lrange $rest 3 end]
             }
+            check {
+              lassign $rest source corner port check
+              set key [list $corner $port $check $source]
+              set entries {}
+              if {[dict exists $checks {*}$key]} {
+                set entries [dict get $checks {*}$key]
+              }
+              lappend entries [lrange $rest 4 end]
+              dict set checks {*}$key $entries
+            }
             slack {
               lappend slacks $rest
             }
             done {
               set done 1
             }
-            ports - link - place - spef {
+            ports - models - link - place - spef {
               lappend notes "$kind $rest"
             }
           }
@@ -449,8 +553,7 @@ if {$part eq "abstract"} {
     incr failures
   }
 
-  # An early model arrival after the flat one fails. A late one before the flat one is listed
-  # only, because the model is written without the derates.
+  # an early model arrival after the flat one fails, and so does a late one before it
   puts ""
   puts "output arrivals (ps): the early model's min and the model's max arrival against the flat"
   puts "netlist with the func constraints less the driving cells, at every output bit and edge"
@@ -463,7 +566,7 @@ if {$part eq "abstract"} {
     }
     set bits 0
     set later {}
-    set earlier 0
+    set earlier {}
     set worst_early {}
     set worst_late {}
     set single {}
@@ -488,7 +591,7 @@ if {$part eq "abstract"} {
           lappend later [list $early $port $edge]
         }
         if {$late < 0} {
-          incr earlier
+          lappend earlier [list $late $port $edge]
         }
       }
     }
@@ -504,13 +607,110 @@ if {$part eq "abstract"} {
     lassign $worst_early early port edge
     set early_text [format "%.3f (%s %s), %d later" $early $port $edge [llength $later]]
     lassign $worst_late late port edge
-    set late_text [format "%.1f (%s %s), %d earlier" $late $port $edge $earlier]
+    set late_text [format "%.3f (%s %s), %d earlier" $late $port $edge [llength $earlier]]
     puts [format "%-6s %5d  %-40s %s" $corner $bits $early_text $late_text]
     foreach entry [lrange [lsort -decreasing -real -index 0 $later] 0 9] {
       lassign $entry early port edge
       puts [format "read_views: early %s of %s at %s is %.3f ps after the flat arrival" $edge $port $corner $early]
     }
-    if {[llength $later]} {
+    foreach entry [lrange [lsort -increasing -real -index 0 $earlier] 0 9] {
+      lassign $entry late port edge
+      puts [format "read_views: late %s of %s at %s is %.3f ps before the flat arrival" $edge $port $corner [expr {-$late}]]
+    }
+    if {[llength $later] || [llength $earlier]} {
+      incr failures
+    }
+  }
+
+  # Every data input bit's checks in the model against the flat requirement without uncertainty.
+  # A model check below the flat one fails, and so does a figure that one side has and the other
+  # lacks. In the func mode scan_en is held by case analysis, and the resets have no hold relation.
+  set unchecked {setup {scan_en} hold {scan_en pix_rst_n reg_rst_n}}
+  puts ""
+  puts "input checks (ps): the models' setup and hold against the flat requirement with on-chip"
+  puts "variation and without uncertainty, at every data input bit and edge"
+  puts [format "%-6s %5s  %-40s %s" corner bits "setup, lowest model - flat" "hold, lowest model - flat"]
+  foreach corner {ss tt ff} {
+    if {![dict exists $checks $corner]} {
+      puts "read_views: no input checks at $corner"
+      incr failures
+      continue
+    }
+    set texts {}
+    set below {}
+    set problems {}
+    foreach check {setup hold} {
+      set lowest {}
+      set low 0
+      set none {}
+      dict for {port found} [dict get $checks $corner] {
+        if {![dict exists $found $check model] || ![dict exists $found $check flat]} {
+          lappend problems "$check of $port at $corner is missing from the [expr {[dict exists $found $check model] ? "flat netlist" : "model"}]"
+          continue
+        }
+        set model [dict get $found $check model]
+        set flat [dict get $found $check flat]
+        if {$model eq {none} || $flat eq {none}} {
+          if {$model ne $flat} {
+            lappend problems "$check of $port at $corner is [expr {$model eq {none} ? "missing from the model" : "missing from the flat netlist"}]"
+          } elseif {$port ni [dict get $unchecked $check]} {
+            lappend problems "$port at $corner has no $check check in the model or the flat netlist"
+          }
+          lappend none $port
+          continue
+        }
+        set model_keys [lsort [lmap entry $model {lrange $entry 0 1}]]
+        set flat_keys [lsort [lmap entry $flat {lrange $entry 0 1}]]
+        if {$model_keys ne $flat_keys} {
+          lappend problems "$check of $port at $corner is against {$model_keys} in the model and {$flat_keys} flat"
+          continue
+        }
+        foreach entry $model {
+          set kind [lrange $entry 0 1]
+          set other [lsearch -exact -inline -index 1 [lsearch -exact -all -inline -index 0 $flat [lindex $kind 0]] [lindex $kind 1]]
+          foreach edge {rise fall} model_value [lrange $entry 2 3] flat_value [lrange $other 2 3] {
+            if {$model_value eq "-" || $flat_value eq "-"} {
+              if {$model_value ne $flat_value} {
+                lappend problems "$check $edge of $port at $corner ($kind) is missing from the [expr {$model_value eq "-" ? "model" : "flat netlist"}]"
+              }
+              continue
+            }
+            set difference [expr {$model_value - $flat_value}]
+            if {$lowest eq "" || $difference < [lindex $lowest 0]} {
+              set lowest [list $difference $port $edge]
+            }
+            if {$difference < 0} {
+              lappend below [list $difference $check $port $edge]
+              incr low
+            }
+          }
+        }
+      }
+      foreach port [dict get $unchecked $check] {
+        if {$port ni $none} {
+          lappend problems "$port at $corner has a $check check, none expected"
+        }
+      }
+      if {$lowest eq ""} {
+        lappend problems "no $check figure compared at $corner"
+        lappend texts none
+        continue
+      }
+      lassign $lowest difference port edge
+      lappend texts [format "%.3f (%s %s), %d below" $difference $port $edge $low]
+    }
+    puts [format "%-6s %5d  %-40s %s" $corner [dict size [dict get $checks $corner]] {*}$texts]
+    foreach entry [lrange [lsort -increasing -real -index 0 $below] 0 9] {
+      lassign $entry difference check port edge
+      puts [format "read_views: model %s %s of %s at %s is %.3f ps below the flat requirement" $check $edge $port $corner [expr {-$difference}]]
+    }
+    foreach problem [lrange $problems 0 9] {
+      puts "read_views: $problem"
+    }
+    if {[llength $problems] > 10} {
+      puts "read_views: and [expr {[llength $problems] - 10}] more at $corner"
+    }
+    if {[llength $problems] || [llength $below]} {
       incr failures
     }
   }
@@ -520,7 +720,7 @@ if {$part eq "abstract"} {
     puts "read_views: FAIL, $failures sessions or figures failed"
     exit 1
   }
-  puts "read_views: PASS, every view read back at SS, TT and FF with every object matched, early models no later than flat"
+  puts "read_views: PASS, every view read back at SS, TT and FF with every object matched, models bounded by flat timing at every port bit"
   exit 0
 }
 note done
