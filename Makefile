@@ -220,12 +220,20 @@ $(ECO_BUILD)/cones.json: $(ECO_BUILD)/cones.stamp
 	  --liberty "$(ECO_LIBERTY)" > $(ECO_BUILD)/cones.log 2>&1 || { tail -30 $(ECO_BUILD)/cones.log; exit 1; }
 
 # cones copied into the database, placed with every start cell locked, repaired, routed
-$(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/cones.json $(BUILD_DIR)/final.odb FORCE
+$(ECO_BUILD)/patched.stamp: $(ECO_BUILD)/cones.json $(BUILD_DIR)/final.odb FORCE
 	$(call stamp,flow/eco_rtl.tcl flow/setup.tcl constraints/func.sdc $(ECO_BUILD)/cones.json $(BUILD_DIR)/final.odb,GRT_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN THREADS)
 
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.stamp
+$(ECO_BUILD)/patched.odb: $(ECO_BUILD)/patched.stamp
 	BUILD_DIR=$(ECO_BUILD) ECO_BASE=$(BUILD_DIR)/final.odb ECO_PATCH=$(ECO_BUILD)/cones.json \
-	  $(OPENROAD) flow/eco_rtl.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
+	  $(OPENROAD) flow/eco_rtl.tcl > $(ECO_BUILD)/patched.log 2>&1 || { tail -30 $(ECO_BUILD)/patched.log; exit 1; }
+
+# the 1.0 post-route repair on extracted wires, for the margins that the base keeps
+$(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/patched.odb FORCE
+	$(call stamp,flow/eco.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc $<,ECO_SETUP_MARGIN ECO_HOLD_MARGIN GRT_ADJUSTMENT THREADS)
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.stamp
+	BUILD_DIR=$(ECO_BUILD) ECO_INPUT=$(ECO_BUILD)/patched.odb $(OPENROAD) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
 
 # fill, final database, netlist and DEF, and the layout stream, by the 1.0 scripts
 $(ECO_BUILD)/final.stamp: $(ECO_BUILD)/eco.odb FORCE

@@ -328,4 +328,4 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas -report_file $build/eco_rtl_antennas.rpt
 
-write_db $build/eco.odb
+write_db $build/patched.odb
