@@ -10,10 +10,23 @@ clock tree are described and their sizes derived in the Jorhat-FRE
 specification, section *Physical design*. The ports, the register map and the
 start-up order are in the Jorhat-FRE interface manual.
 
-The measured figures below come from run route-6 (commit ``66a8fde``), which
-the README names as the signed-off run. A figure marked as an estimate
-rests on the fakeram views, which have a typical Liberty only, an abstract and
-no layout.
+The measured figures below come from run route-6 (commit ``66a8fde``), the
+sign-off of release 1.0. A figure marked as an estimate rests on the fakeram
+views, which have a typical Liberty only, an abstract and no layout.
+
+Release 1.1
+===========
+
+Release 1.1 narrows the base layer to luma 64 to 940 and chroma 64 to 960. It
+is ``rtl/`` with ``eco/narrow_range.patch``, laid out as an ECO on the final
+database of release 1.0.1, so the outline, pins, pin order, power grid, clock
+tree and the place of every 1.0.1 cell are unchanged, and the integration
+below holds for it. ``make -k signoff`` writes its views into
+``build/eco/jorhat_fre/views/`` with the same files and names as 1.0.1's. Run
+eco-rtl-2 (``runs/eco_narrow_range.rst``) signed it off with setup +17.7 ps
+at SS and hold +5.1 ps at FF. Its mean clock arrivals, to which the chip
+balances its tree, are 234.8, 179.8 and 152.3 ps for ``pix_clk`` at SS, TT
+and FF, within 1.0 ps of route-6's, and its drop is 2.64%, as before.
 
 Views
 =====

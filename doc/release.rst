@@ -1,6 +1,9 @@
-==================
-Release notes, 1.0
-==================
+=============
+Release notes
+=============
+
+Release 1.0
+===========
 
 Release 1.0 of ``jorhat_fre`` is the commit that carries these notes, tagged
 ``v1.0``. It was signed off by run route-6: one ``make -k signoff`` from a
@@ -18,7 +21,7 @@ of 18 ``pix_clk`` cycles and the register map are those of the specification
 and the interface manual of this commit.
 
 Views
-=====
+-----
 
 ``make views`` builds the views from the final database of the signed-off run
 into ``build/jorhat_fre/views/``, and ``make read-views`` reads them back. The
@@ -46,7 +49,7 @@ integration notes give the use of each.
      - ``jorhat_fre_scan.txt``
 
 Measured figures
-================
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +95,7 @@ Measured figures
      - 54,416 synthesized, 58,337 placed
 
 Known limits and estimates
-==========================
+--------------------------
 
 - The nine macros are the kit's fakeram views: a typical-only Liberty, an
   abstract and no layout. Every path through a macro, the macros' clock pin
@@ -120,3 +123,100 @@ Known limits and estimates
   not bit for bit: the register cloning stage creates its nets in a different
   order in each run (route-7 on this commit gave setup +27.8 ps and hold
   +5.6 ps, against route-6's +22.6 ps and +5.9 ps).
+
+The timing-model limit and the rebuild limit above are removed in 1.0.1.
+
+Release 1.0.1
+=============
+
+Release 1.0.1 has the layout of 1.0 from a repeatable flow and hand-off
+timing models that are never optimistic. Its function, register map, latency
+and limits are those of 1.0. Its flow and views scripts are those of commit ``ffa8482``, which is the
+release's identifier (tags do not reach the landed repository). The base
+flow's inputs there equal those of commit ``b5cac57``, which route-8 built.
+
+- The register cloning stage destroys the old trees' nets in the order of
+  their names instead of their Tcl handles. Two clean builds of commit
+  ``b5cac57`` (route-8 and rel-B) gave byte-identical databases from
+  synthesis through global routing (``runs/repeat.rst``).
+  ``runs/digests-1.0.1.txt`` holds route-8's digests of the final database,
+  DEF, netlist, GDS and SPEF, and
+  ``python3 scripts/build_digest.py --check runs/digests-1.0.1.txt`` compares
+  a rebuild with them.
+- Each corner has a late model (``jorhat_fre_ss.lib`` and so on) and an early
+  model (``jorhat_fre_ss_early.lib``). Their clock-to-output arcs equal the
+  flat late and early arrivals with OCV, and their input setup and hold checks
+  the flat requirements with OCV and without clock uncertainty, at every port
+  bit and edge. The read-back holds every bit to flat timing
+  (``runs/views.rst``). A chip reads the late model with ``-max`` and the
+  early one with ``-min``, and adds its own uncertainty.
+
+Route-8, one ``make -k signoff`` from a clean clone of ``b5cac57`` on 8
+threads beside the locked limits, printed SIGNOFF PASS (30 checks, ``record``
+and ``lock`` among them), every own check passed, and make exited 0 after
+92 minutes. Its views were written again with the bounded models of commit
+``ffa8482`` and read back with every port bit within flat timing. Figures of
+route-8: setup +26.2 ps at SS, hold +5.1 ps at FF, ``pix_clk`` skew 53.1 ps,
+drop 2.64%, 80.3 mW, 58,335 placed cells, utilization 52.0%.
+
+Release 1.1
+===========
+
+Release 1.1 clips the base layer to narrow range, luma 64 to 940 and chroma
+64 to 960, as the specification's section on releases gives. It is ``rtl/``
+with ``eco/narrow_range.patch``, built as an ECO on the final database of
+1.0.1 (``runs/eco_narrow_range.rst``). Its sources, patch and flow are those
+of commit ``3182a1e``, which is the release's identifier; the commits after it
+add run records and documents.
+Ports, pins, outline, clock tree and every start cell's place are those of
+1.0.1, which the sign-off's ``[frozen]`` table checks.
+
+Eco-rtl-2 ran ``make -k eco-signoff`` at commit ``3182a1e`` on route-8's
+final database, on 8 threads. ``signoff run signoff/jorhat_fre_eco.toml``
+printed SIGNOFF PASS (30 checks, ``frozen``, ``equiv``, ``rtl``, ``goals``,
+``record`` and ``lock`` among them), and every own check of the ECO's final
+database passed, the views read-back too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Eco-rtl-2
+   * - Setup worst slack, both modes, SS to FF
+     - at least 0
+     - +17.7 ps (estimate where a path touches a macro)
+   * - Hold worst slack
+     - at least 0
+     - +5.1 ps at FF
+   * - ``pix_clk`` insertion and skew at SS, TT, FF
+     - at most 350 ps, within 80 ps
+     - 284.1, 229.7, 205.0 ps; 48.1, 53.1, 60.0 ps
+   * - Static drop, VDD, fed at the bumps
+     - within 3%
+     - 2.64% (estimate)
+   * - Power in the odd-line window at TT
+     -
+     - 80.2 mW (estimate)
+   * - Cells added, removed
+     - at most 281, at most 105
+     - 236, 72
+   * - Start cells moved, resized
+     - none
+     - none
+   * - Nets rerouted
+     - at most 495
+     - 474
+
+The 1.1 views are written from the ECO's final database into
+``build/eco/jorhat_fre/views/`` by ``make eco-views`` and read back by
+``make eco-read-views``, with the same files as 1.0.1. Mean clock arrivals
+for balancing at the chip are 234.8, 179.8 and 152.3 ps for ``pix_clk`` at
+SS, TT and FF.
+
+Limits of 1.1, beside those of 1.0 that remain:
+
+- It has not yet been rebuilt in one ``make -k signoff`` from a clean
+  checkout. Eco-rtl-2 reused eco-rtl-1's patched database.
+- The new cones carry synthesis sizes. The lane 0 base-layer luma path is
+  the block's worst setup path, at +17.7 ps.

@@ -231,3 +231,36 @@ fakeram Liberty, which has a typical view only, is an estimate.
      - 8,390
      - 52.0%
      - ``route.rst``
+   * - route-8
+     - ``b5cac57`` (1.0.1)
+     - GDS, full sign-off (SIGNOFF PASS) and own checks (``make -k signoff`` from a clean clone), byte-identical to a second clean build through global routing
+     - +26.2 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 8,390
+     - 52.0%
+     - ``repeat.rst``
+   * - eco-rtl-1
+     - ``b96382e`` (1.1)
+     - narrow-range ECO on route-8's database, 1.1 sign-off (all but ``record``, which had no row) and own checks
+     - +17.7 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 8,408
+     - 52.1%
+     - ``eco_narrow_range.rst``
+   * - eco-rtl-2
+     - ``3182a1e`` (1.1)
+     - eco-rtl-1 with the post-route repair, 1.1 sign-off (SIGNOFF PASS) and own checks (``make -k eco-signoff``)
+     - +17.7 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 8,408
+     - 52.1%
+     - ``eco_narrow_range.rst``

@@ -17,47 +17,55 @@ line-buffer macros at the middle, the predictors in the east half.
 
 ## Status
 
-The block is signed off. Run route-6 is one `make -k signoff` from a clean
-clone of commit `66a8fde`, on 8 threads (the count pinned in `flow/config.mk`),
-in a work tree beside the locked limits. It rebuilt the block from the RTL to
-GDS, and `signoff run signoff/jorhat_fre.toml` printed SIGNOFF PASS: 30 checks
-passed, `record` among them against the committed `runs/signoff.csv`, and
-`lock`, with `frozen`, `antenna`, `rebuilt` and `levels` not applicable. Every
-own check of the same make run passed. `signoff/pending` has no rows, so it is
-not in the tree. The figures below come from route-6. The commits after
-`66a8fde` change documents, records and checks outside the flow (the mutant
-proofs), not the stages' inputs. Release 1.0 is described in
-`doc/release.rst`.
+Release 1.1, the narrow-range base layer, is signed off as an ECO on the
+database of release 1.0.1. Release 1.0.1 is the 1.0 layout from a flow that
+now repeats byte for byte through global routing, with hand-off timing models
+that are never optimistic. Releases are described in `doc/release.rst`, and
+the RTL of 1.0 and 1.0.1 is frozen at commit `3d55a31`; 1.1 is `rtl/` with
+`eco/narrow_range.patch`.
 
-The RTL is frozen at commit `3d55a31`.
+- Release 1.0.1: run route-8 is one `make -k signoff` from a clean clone of
+  commit `b5cac57` on 8 threads (the count pinned in `flow/config.mk`), in a
+  work tree beside the locked limits. `signoff run signoff/jorhat_fre.toml`
+  printed SIGNOFF PASS (30 checks, `record` and `lock` among them), every own
+  check passed and make exited 0 after 92 minutes. A second clean build of the
+  same commit (rel-B) gave byte-identical databases from synthesis through
+  global routing (`runs/repeat.rst`). Route-8's views were written again with
+  the bounded models of commit `ffa8482` and read back with every port bit
+  within flat timing.
+- Release 1.1: run eco-rtl-2 is `make -k eco-signoff` on route-8's database
+  at commit `3182a1e`. `signoff run signoff/jorhat_fre_eco.toml` printed
+  SIGNOFF PASS (30 checks, `frozen`, `equiv`, `goals`, `record` and `lock`
+  among them), and every own check of the ECO's final database passed: layout,
+  clock, fanout, scan shift, four-state check on the netlist, views and their
+  read-back (`runs/eco_narrow_range.rst`).
 
-| Target (specification) | Limit | Measured (route-6) |
-|---|---|---|
-| `pix_clk` setup at SS, 5% OCV, 28 ps uncertainty | 0.941 ns | +22.6 ps worst slack over both modes and every corner (sign-off) |
-| `reg_clk` | 4.0 ns | met (sign-off) |
-| Hold at SS, TT and FF, both modes | >= 0 | +5.9 ps at FF, +7.7 ps at TT, +9.3 ps at SS (sign-off) |
-| Throughput | 2 pixels a cycle | 2.000 (bench `workload`) |
-| Fixed latency | at most 20 cycles | 18 in every cycle of every bench run, cropped frames included (`+test=cropped`) |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% with three written exclusions; 27 of 30 and 19 of 20, and the four survivors proved to change no output (`make prove-mutants`) |
-| Clock insertion delay, every register and macro clock pin | at most 350 ps | `pix_clk` 282.6 ps SS, 228.2 ps TT, 203.6 ps FF; `reg_clk` 155.9 ps SS |
-| Clock skew, same pins | within 80 ps | `pix_clk` 48.3 ps SS, 51.4 ps TT, 58.3 ps FF; `reg_clk` 15.7 ps SS (`scripts/check_clock.tcl` on the sign-off's SPEF) |
-| Port registers from the mean arrival | within 47 ps | 35.0 ps at most (FF), 25.5 ps at SS (sign-off `clocks`) |
-| Utilization (routed) | 54% | 52.0% (cells, taps and macros over the core, without fill) |
-| Outline | 3:2, die at most 28,367 um² | 200.88 x 133.92 um core; die 205.20 x 138.24 um, 28,367 um² (sign-off `goals`) |
-| Signals on M1 to M7, M8 and M9 power only | | signals on M2 to M7 (sign-off `routing`, layout check) |
-| Static IR drop per rail, fed at the bumps | within 3% | 2.64% VDD, 2.46% VSS, at the lane 1 histogram regfile (sign-off `ir`, estimate) |
-| Power in the odd-line window | | 80.3 mW at TT (sign-off `power`, estimate) |
-| SLVT share | at most 25% of cells | 1.25% (729 of 58,337 cells) |
-| Predictor register fanout | at most 24 sinks | 24 at most, 155 clones of 110 registers (`scripts/check_fanout.tcl`, `runs/clone_record.csv`) |
-| Scan | 8 chains, 100 MHz shift | 7 on `pix_clk` (1,000 or 1,001 flops), 1 on `reg_clk` (1,010); shift simulation of all 8 passes (`scripts/scan_shift.py`) |
-| No unknown control output after reset | | 0 unknown cycles on the RTL and the final netlist (`scripts/xprop.py`) |
-| Cells | about 50,000 | 54,416 synthesized, 58,337 placed with scan, tree, clones, 3,353 hold buffers and port buffers |
-| DRC, LVS | no class of error beyond a stock block's | pass (DRC on 59 of 294 windows, LVS by tracing metal to the cells' pins; fakeram cells are black boxes) |
+`signoff/pending` has no rows, so it is not in the tree. The table gives
+release 1.1 (eco-rtl-2) beside 1.0.1 (route-8).
 
-The post-route repair stage ran in route-6: on its own extraction it found
-hold at +2.5 ps against its 5 ps margin, added 10 hold buffers, rerouted the
-19 nets they touched with no DRC or antenna violation, and left hold at
-+5.6 ps (`runs/eco.rst`, `runs/route.rst`).
+| Target (specification) | Limit | 1.1 (eco-rtl-2) | 1.0.1 (route-8) |
+|---|---|---|---|
+| `pix_clk` setup at SS, 5% OCV, 28 ps uncertainty | 0.941 ns | +17.7 ps worst slack over both modes and every corner (sign-off), at `g_lane[0].u_reshape/bl_y[1]` | +26.2 ps |
+| `reg_clk` | 4.0 ns | met (sign-off) | met |
+| Hold at SS, TT and FF, both modes | >= 0 | +5.1 ps at FF, +8.2 ps at TT, +10.0 ps at SS (sign-off) | +5.1, +7.9, +9.7 ps |
+| Throughput | 2 pixels a cycle | 2.000 (bench `workload`) | 2.000 |
+| Fixed latency | at most 20 cycles | 18 in every cycle of every bench run, the narrow-range run included | 18 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% with three written exclusions; 27 of 30 and 19 of 20 | the same |
+| Clock insertion delay, every register and macro clock pin | at most 350 ps | `pix_clk` 284.1 ps SS, 229.7 ps TT, 205.0 ps FF; `reg_clk` 154.6 ps SS | 282.6, 228.2, 203.6 ps; 154.5 ps |
+| Clock skew, same pins | within 80 ps | `pix_clk` 48.1 ps SS, 53.1 ps TT, 60.0 ps FF; `reg_clk` 14.5 ps SS (`scripts/check_clock.tcl` on the sign-off's SPEF) | 48.4, 51.8, 58.7 ps; 14.4 ps |
+| Port registers from the mean arrival | within 47 ps | 35.4 ps at most (sign-off `clocks`) | 35.0 ps |
+| Utilization (routed) | 54% | 52.1% (cells, taps and macros over the core, without fill) | 52.0% |
+| Outline | 3:2, die at most 28,367 um² | 200.88 x 133.92 um core; die 205.20 x 138.24 um, 28,367 um² (sign-off `goals`) | the same |
+| Signals on M1 to M7, M8 and M9 power only | | signals on M2 to M7 (sign-off `routing`, layout check) | the same |
+| Static IR drop per rail, fed at the bumps | within 3% | 2.64% VDD (sign-off `ir`, estimate) | 2.64% |
+| Power in the odd-line window | | 80.2 mW at TT (sign-off `power`, estimate) | 80.3 mW |
+| SLVT share | at most 25% of cells | 1.25% (730 of 58,499 cells) | 1.25% (729 of 58,335) |
+| Predictor register fanout | at most 24 sinks | 24 at most (`scripts/check_fanout.tcl`) | the same |
+| Scan | 8 chains, 100 MHz shift | 7 on `pix_clk` (1,000 or 1,001 flops), 1 on `reg_clk` (1,010); shift simulation of all 8 passes (`scripts/scan_shift.py`) | the same |
+| No unknown control output after reset | | 0 unknown cycles on the final netlist (`scripts/xprop.py`) | 0 on the RTL and the netlist |
+| Cells | about 50,000 | 54,523 synthesized, 58,499 placed | 54,416 and 58,335 |
+| ECO (1.1 goals, set from the patch's cones) | | 236 cells added (at most 281), 72 removed (at most 105), 0 moved, 0 resized, 474 nets rerouted (at most 495) | |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC on a sample of windows, LVS by tracing metal to the cells' pins; fakeram cells are black boxes) | pass |
 
 Open and weak points:
 
@@ -66,18 +74,21 @@ Open and weak points:
 - The drop uses 2.64% of the 3% allowed, so 0.36% is left for the chip's own
   grid, package and bumps, and only at the bump positions of
   `doc/integration.rst`.
-- Runs do not repeat exactly at the pinned thread count. Route-7, one
-  `make -k signoff` from a clean clone of the release commit `63eb302`
-  (`v1.0`), printed SIGNOFF PASS with `record` passing and repeated the
-  figures above within the record's tolerances (setup +27.8 ps, hold +5.6 ps,
-  skew 48.5 ps at SS, drop 2.64%), but not bit for bit. The databases are
-  equal through placement and part at register cloning, whose nets come out
-  in a different order in each run; `flow/clone.tcl` destroys the old trees'
-  nets in the order of their Tcl handles, which follow memory addresses. That
-  is the probable cause, and it is not fixed yet (`runs/route.rst`).
-- The timing models leave out the 5% OCV and the clock uncertainty, and their
-  early clock-to-output is later than flat timing by up to 48 ps
-  (`runs/views.rst`).
+- Release 1.1 has not yet been built by one `make -k signoff` from a clean
+  checkout, base and ECO in one run. Eco-rtl-2 ran in route-8's tree after
+  the base, and reused eco-rtl-1's patched database, because the ECO script
+  changed only in the name of its output file (`runs/eco_narrow_range.rst`).
+- Two clean builds were compared byte for byte through global routing only.
+  The second build's detailed routing was stopped by the machine's memory
+  limit when it ran beside the ECO, so routing, fill and GDS were not yet
+  compared. `runs/digests-1.0.1.txt` and `scripts/build_digest.py` compare a
+  rebuild's final views with route-8's (`runs/repeat.rst`).
+- The hand-off models are bounded by flat timing at the constraint's 5 fF
+  port load and an ideal input slew. At other loads the arcs follow the
+  nominal slope, and the input checks are scalars (`runs/views.rst`).
+- The ECO copies a whole new cone for each changed endpoint with synthesis
+  sizes, so the lane 0 base-layer luma path lost 83 ps and is the block's
+  worst setup path at +17.7 ps.
 - The RTL four-state check cannot show an unknown valid flag, because Icarus
   takes the else branch of an `if` on an unknown condition. The same check on
   the final netlist can.
@@ -88,7 +99,9 @@ Open and weak points:
 ## Build and test
 
     .ci/run              # what CI runs: make ci
-    make -k signoff      # the whole flow to GDS, the sign-off command and the own checks
+    make -k signoff      # 1.0.1 to GDS, its sign-off and own checks, then the 1.1 ECO, its sign-off and own checks
+    make eco             # the 1.1 ECO on the 1.0.1 final database (build/eco/jorhat_fre)
+    make -k eco-signoff  # the 1.1 sign-off, own checks, views and read-back
     make views           # hand-off views of the signed-off build (after make signoff)
     make read-views      # the views read back as an integrator would
 
@@ -99,6 +112,10 @@ four-state reset check on the RTL, runs the flow from synthesis through
 placement, runs `signoff --early` on the placed database, holds the placed
 design to the floorplan and scan targets (`scripts/check_layout.tcl`), and
 compares the bump sources of the sign-off with those the grid script writes.
+For release 1.1 it applies `eco/narrow_range.patch` to a copy of the sources
+(`make eco-src`), checks that the committed 1.1 cases in
+`tests/cases/narrow_range/` equal what the patched generator writes, and runs
+`signoff` on the patched RTL (lock, design, bench, mutants, coverage).
 
 `make -k signoff` builds synthesis, floorplan, power grid, placement, register
 cloning, clock tree, global and detailed routing, the post-route repair
@@ -109,10 +126,16 @@ at SS, TT and FF on the sign-off's parasitics (`check-clock`), predictor
 fanout (`check-fanout`), the scan shift simulation (`scan-shift`), the
 four-state reset check on the RTL and the netlist (`xprop`, `xprop-gates`),
 and the hand-off views and their read-back (`views`, `read-views`). The views
-are written to `build/jorhat_fre/views/`: GDS, LEF, Liberty at SS, TT and FF,
-the logic and power netlists, SPEF for each corner, SDC for `func` and
-`shift`, and the scan chain order. A full run takes about an hour on 8
-threads and 23 GB.
+are written to `build/jorhat_fre/views/`: GDS, LEF, a late and an early
+Liberty model at SS, TT and FF, the logic and power netlists, SPEF for each
+corner, SDC for `func` and `shift`, and the scan chain order. It then runs
+`make eco` and `make eco-signoff`: the ECO of release 1.1 on the final
+database (`flow/eco_cones.py`, `flow/eco_rtl.tcl`, the post-route repair,
+fill and GDS), `signoff run signoff/jorhat_fre_eco.toml`, the same own checks
+on the ECO's final database, and the 1.1 views in
+`build/eco/jorhat_fre/views/`, which are the 1.1 hand-off. The base takes
+about 90 minutes on 8 threads and 23 GB, and the ECO with its sign-off about
+50 minutes more.
 
 ## Tools
 
