@@ -150,12 +150,13 @@ flow reads where it lies.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` the project's simulation models of the two kit macros |
+| `eco/` | release 1.1: `narrow_range.patch` (RTL, model, case generator, bench and specification) and the 1.1 `design.json` |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated test cases (by `model/gen_cases.py`) |
+| `tests/cases/` | generated test cases (by `model/gen_cases.py`); `narrow_range/` the 1.1 cases, by the patched generator |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the Tcl flow, one file a stage, and `config.mk` |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `signoff/` | sign-off configurations of 1.0.1 and 1.1 (with its `[frozen]` table), and the specification's limits |
 | `doc/` | specification with the physical design chapter, interface manual, integration notes, release notes, design review, synthesis record |
 | `runs/` | run table and records, the sign-off record `signoff.csv` |
 | `scripts/` | own checks, the hold buffer census, the views read-back, the mutant proofs |
