@@ -11,7 +11,7 @@ a request and acknowledge register port on its own 250 MHz clock.
 
 ![layout](doc/images/layout.png)
 
-The routed block of run route-6 (205.20 x 138.24 um die): histogram regfiles on
+The routed block of release 1.1, run eco-rtl-2 (205.20 x 138.24 um die): histogram regfiles on
 the west edge, the table pairs of lane 0 (south) and lane 1 (north), the three
 line-buffer macros at the middle, the predictors in the east half.
 
