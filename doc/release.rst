@@ -138,7 +138,8 @@ flow's inputs there equal those of commit ``b5cac57``, which route-8 built.
 - The register cloning stage destroys the old trees' nets in the order of
   their names instead of their Tcl handles. Two clean builds of commit
   ``b5cac57`` (route-8 and rel-B) gave byte-identical databases from
-  synthesis through global routing (``runs/repeat.rst``).
+  synthesis to the final database, DEF and netlist, and GDS and SPEF equal
+  but for their dates (``runs/repeat.rst``).
   ``runs/digests-1.0.1.txt`` holds route-8's digests of the final database,
   DEF, netlist, GDS and SPEF, and
   ``python3 scripts/build_digest.py --check runs/digests-1.0.1.txt`` compares

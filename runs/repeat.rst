@@ -60,10 +60,29 @@ stage databases are equal byte for byte (SHA-256, first 16 digits):
      - ``6d77cbc829b824f4``
      - equal
 
-Detailed routing and the later stages of rel-B were not compared. Its first
-detailed routing was stopped by the kernel's out-of-memory killer, when it ran
-beside the ECO's sign-off and views on the same 47 GB machine, at 23 GB of
-its own.
+Rel-B's first detailed routing was stopped by the kernel's out-of-memory
+killer, when it ran beside the ECO's sign-off and views on the same 47 GB
+machine, at 23 GB of its own. Its second run of ``make gds`` continued from
+global routing and equals route-8 to the end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Route-8
+     - Rel-B
+   * - ``route.odb``
+     - ``a0f0229602a55d02``
+     - equal
+   * - ``eco.odb`` (8 hold buffers in both)
+     - ``81fe6c27ef18eaba``
+     - equal
+   * - ``final.odb``, ``final.def``, ``final.v``
+     - ``92e1e8cd3dc313a1``, ``a5290999193de4ea``, ``857a1a1e3cf03167``
+     - equal byte for byte
+   * - ``final.gds``, ``final.spef``
+     - digests below
+     - equal but for the dates of writing
 
 Digests of the final views
 ==========================
@@ -73,8 +92,8 @@ DEF, netlist, GDS and SPEF. ``scripts/build_digest.py`` hashes the GDS with
 the dates of its library and structure headers zeroed, and the SPEF without
 its ``*DATE`` line, since both carry the time of writing. A GDS streamed again
 from route-8's DEF differed from route-8's at byte 18 and gave the same
-digest. The check passes on route-8's build and fails on all five files of
-route-6's::
+digest. The check passes on route-8's and rel-B's builds and fails on all five
+files of route-6's::
 
    build digest: 5 of 5 files equal the committed digests
    build digest: 0 of 5 files equal the committed digests

@@ -233,7 +233,7 @@ fakeram Liberty, which has a typical view only, is an estimate.
      - ``route.rst``
    * - route-8
      - ``b5cac57`` (1.0.1)
-     - GDS, full sign-off (SIGNOFF PASS) and own checks (``make -k signoff`` from a clean clone), byte-identical to a second clean build through global routing
+     - GDS, full sign-off (SIGNOFF PASS) and own checks (``make -k signoff`` from a clean clone), byte-identical to a second clean build (rel-B) to the final database
      - +26.2 (sign-off)
      - 0
      - +5.1 (sign-off)

@@ -29,8 +29,9 @@ the RTL of 1.0 and 1.0.1 is frozen at commit `3d55a31`; 1.1 is `rtl/` with
   work tree beside the locked limits. `signoff run signoff/jorhat_fre.toml`
   printed SIGNOFF PASS (30 checks, `record` and `lock` among them), every own
   check passed and make exited 0 after 92 minutes. A second clean build of the
-  same commit (rel-B) gave byte-identical databases from synthesis through
-  global routing (`runs/repeat.rst`). Route-8's views were written again with
+  same commit (rel-B) gave byte-identical databases from synthesis to the final
+  database, DEF and netlist, and GDS and SPEF equal but for their dates
+  (`runs/repeat.rst`, `runs/digests-1.0.1.txt`). Route-8's views were written again with
   the bounded models of commit `ffa8482` and read back with every port bit
   within flat timing.
 - Release 1.1: run eco-rtl-2 is `make -k eco-signoff` on route-8's database
@@ -78,11 +79,6 @@ Open and weak points:
   checkout, base and ECO in one run. Eco-rtl-2 ran in route-8's tree after
   the base, and reused eco-rtl-1's patched database, because the ECO script
   changed only in the name of its output file (`runs/eco_narrow_range.rst`).
-- Two clean builds were compared byte for byte through global routing only.
-  The second build's detailed routing was stopped by the machine's memory
-  limit when it ran beside the ECO, so routing, fill and GDS were not yet
-  compared. `runs/digests-1.0.1.txt` and `scripts/build_digest.py` compare a
-  rebuild's final views with route-8's (`runs/repeat.rst`).
 - The hand-off models are bounded by flat timing at the constraint's 5 fF
   port load and an ideal input slew. At other loads the arcs follow the
   nominal slope, and the input checks are scalars (`runs/views.rst`).
