@@ -19,7 +19,7 @@ line-buffer macros at the middle, the predictors in the east half.
 
 Release 1.1, the narrow-range base layer, is signed off as an ECO on the
 database of release 1.0.1. Release 1.0.1 is the 1.0 layout from a flow that
-now repeats byte for byte through global routing, with hand-off timing models
+now repeats byte for byte to the final database, with hand-off timing models
 that are never optimistic. Releases are described in `doc/release.rst`, and
 the RTL of 1.0 and 1.0.1 is frozen at commit `3d55a31`; 1.1 is `rtl/` with
 `eco/narrow_range.patch`.
