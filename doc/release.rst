@@ -157,8 +157,12 @@ threads beside the locked limits, printed SIGNOFF PASS (30 checks, ``record``
 and ``lock`` among them), every own check passed, and make exited 0 after
 92 minutes. Its views were written again with the bounded models of commit
 ``ffa8482`` and read back with every port bit within flat timing. Figures of
-route-8: setup +26.2 ps at SS, hold +5.1 ps at FF, ``pix_clk`` skew 53.1 ps,
+route-8: setup +26.2 ps at SS, hold +5.1 ps at FF, ``pix_clk`` skew 48.4 ps at SS,
 drop 2.64%, 80.3 mW, 58,335 placed cells, utilization 52.0%.
+Rel-11, a clean clone of commit ``4c44dd8`` built by one ``make -k signoff``,
+rebuilt 1.0.1 byte for byte in every stage database and passed the committed
+digests (``runs/repeat.rst``); its sign-off printed SIGNOFF PASS, and its
+views, written and read back in the same run, passed.
 
 Release 1.1
 ===========
@@ -166,24 +170,34 @@ Release 1.1
 Release 1.1 clips the base layer to narrow range, luma 64 to 940 and chroma
 64 to 960, as the specification's section on releases gives. It is ``rtl/``
 with ``eco/narrow_range.patch``, built as an ECO on the final database of
-1.0.1 (``runs/eco_narrow_range.rst``). Its sources, patch and flow are those
-of commit ``3182a1e``, which is the release's identifier; the commits after it
-add run records and documents.
+1.0.1 (``runs/eco_narrow_range.rst``). Commit ``4c44dd8`` is the release's
+identifier: run rel-11 built and signed it off from a clean clone of that
+commit. Its sources, patch and flow equal those of commit ``3182a1e``, where
+eco-rtl-2 ran; the commits between add the sign-off record's 1.1 rows, run
+records and documents.
 Ports, pins, outline, clock tree and every start cell's place are those of
 1.0.1, which the sign-off's ``[frozen]`` table checks.
 
-Eco-rtl-2 ran ``make -k eco-signoff`` at commit ``3182a1e`` on route-8's
-final database, on 8 threads. ``signoff run signoff/jorhat_fre_eco.toml``
-printed SIGNOFF PASS (30 checks, ``frozen``, ``equiv``, ``rtl``, ``goals``,
-``record`` and ``lock`` among them), and every own check of the ECO's final
-database passed, the views read-back too.
+Rel-11 is one ``make -k signoff`` from a clean clone of ``4c44dd8`` on 8
+threads, beside the locked limits. It built the 1.0.1 base, byte-identical to
+route-8, and its sign-off printed SIGNOFF PASS (30 checks); then the ECO, and
+``signoff run signoff/jorhat_fre_eco.toml`` printed SIGNOFF PASS (30 checks,
+``frozen``, ``equiv``, ``rtl``, ``goals``, ``record`` and ``lock`` among
+them). Every own check of both final databases passed, the views read-back
+too, and make exited 0 after 150 minutes. The ECO's databases, netlist and
+DEF equal those of eco-rtl-2 (``make -k eco-signoff`` at ``3182a1e`` on
+route-8's database) byte for byte, and GDS and SPEF but for their dates, so
+the figures below are both runs'. ``runs/digests-1.1.txt`` holds the digests
+of the 1.1 final views, and
+``python3 scripts/build_digest.py --check runs/digests-1.1.txt`` compares a
+rebuild with them.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit or goal
-     - Eco-rtl-2
+     - Rel-11 (equal to eco-rtl-2)
    * - Setup worst slack, both modes, SS to FF
      - at least 0
      - +17.7 ps (estimate where a path touches a macro)
@@ -217,7 +231,5 @@ SS, TT and FF.
 
 Limits of 1.1, beside those of 1.0 that remain:
 
-- It has not yet been rebuilt in one ``make -k signoff`` from a clean
-  checkout. Eco-rtl-2 reused eco-rtl-1's patched database.
 - The new cones carry synthesis sizes. The lane 0 base-layer luma path is
   the block's worst setup path, at +17.7 ps.

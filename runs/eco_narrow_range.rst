@@ -223,12 +223,57 @@ cases, the narrow run among them, on the RTL, the patched synthesis and the
 final netlist. Coverage was 100% of lines and branches, and 27 of 30 and 19
 of 20 mutants were caught, as in 1.0.
 
+Clean build: rel-11
+===================
+
+Rel-11 is one ``make -k signoff`` from a clean clone of commit ``4c44dd8``
+on 8 threads, beside the locked limits and with nothing else running: the
+1.0.1 base to GDS, its sign-off and own checks and views, then ``make eco``
+and ``make eco-signoff``. Make exited 0 after 150 minutes, about 85 of them for the
+base. The base equals route-8 byte for byte (``runs/repeat.rst``), and the
+ECO's stage databases and final views equal eco-rtl-2's byte for byte, GDS
+and SPEF but for their dates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (``build/eco/jorhat_fre/``)
+     - Rel-11 (SHA-256, first 16 digits)
+     - Eco-rtl-2
+   * - ``patched.odb``
+     - ``950460b310b5c1d2``
+     - equal
+   * - ``eco.odb``
+     - ``fdc87d2d7d9d5111``
+     - equal
+   * - ``final.odb``, ``final.def``, ``final.v``
+     - ``7ef543a242f808f9``, ``829c9b8ec37a36c1``, ``98f9371141292ebe``
+     - equal
+   * - ``final.gds``, ``final.spef`` (dates masked)
+     - ``0aa1505ce7cf2276``, ``61d33105c6864ef5``
+     - equal
+
+``runs/digests-1.1.txt`` keeps these digests in full;
+``python3 scripts/build_digest.py --check runs/digests-1.1.txt`` passes on
+rel-11's and eco-rtl-2's builds and fails on a build without the ECO
+(``0 of 5 files equal``, the files being absent). So eco-rtl-1's patched
+database, which eco-rtl-2 reused, is the one that the committed script
+writes, and every figure above holds for rel-11. Its 1.1 sign-off printed::
+
+   eco frozen: 72 removed start cells listed, 234 cells added
+   PASS  frozen       7 of 7 items passed, 126 s
+           note: placement: frozen.except allows 72 changes
+   SIGNOFF PASS jorhat_fre_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and every own check of the ECO's final database passed: the layout check
+(8 of 8, 730 of 58,499 cells SLVT), ``pix_clk`` insertion 284.1 ps and skew
+48.1 ps at SS, fanout, scan shift of 8 chains, no unknown control output on
+the netlist, and the 1.1 views read back with every port bit within flat
+timing.
+
 Not checked
 ===========
 
-- The rebuild of the ECO from a clean checkout in one ``make -k signoff``,
-  base and ECO together, was not run. Eco-rtl-2 reused eco-rtl-1's patched
-  database as described above.
 - ``flow/eco_cones.py`` copies a whole new cone for each changed endpoint. It
   does not look for old gates that the new cone could share, so bits 0 to 6
   get the full new adder and compare logic.

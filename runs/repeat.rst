@@ -137,3 +137,34 @@ Its views were written again at commit ``ffa8482`` with the bounded models and
 read back::
 
    read_views: PASS, every view read back at SS, TT and FF with every object matched, models bounded by flat timing at every port bit
+
+Third build: rel-11
+===================
+
+Rel-11 is one ``make -k signoff`` from a clean clone of commit ``4c44dd8``,
+whose base flow inputs equal ``b5cac57``'s, on 8 threads, beside the locked
+limits and with nothing else running. It built the base and the 1.1 ECO in
+one run (``runs/eco_narrow_range.rst``). Every stage database of the base is
+equal to route-8's (SHA-256, first 16 digits): ``synth.v``
+``10da2837db0ecfff``, ``floorplan.odb`` ``bec2df6b1ab7fd6a``, ``pdn.odb``
+``1ebd3b50d51af34b``, ``place.odb`` ``3018632e48cb72ab``, ``clone.odb``
+``08cf42a0d3d7a5d5``, ``cts_tree.odb`` ``c5146bdc7e30a326``, ``cts.odb``
+``23462385ff26169f``, ``grt.odb`` ``6d77cbc829b824f4``, ``route.odb``
+``a0f0229602a55d02``, ``eco.odb`` ``81fe6c27ef18eaba``, ``final.odb``
+``92e1e8cd3dc313a1``. The committed digests of the final views pass::
+
+   PASS build/jorhat_fre/final.odb
+   PASS build/jorhat_fre/final.def
+   PASS build/jorhat_fre/final.v
+   PASS build/jorhat_fre/final.gds
+   PASS build/jorhat_fre/final.spef
+   build digest: 5 of 5 files equal the committed digests
+
+Its base sign-off printed::
+
+   SIGNOFF PASS jorhat_fre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+and every own check of the base passed with route-8's figures (layout check
+8 of 8, ``pix_clk`` insertion 282.6 / 228.2 / 203.6 ps and skew 48.4 / 51.8 /
+58.7 ps at SS / TT / FF, fanout 24 at most, scan shift 8 of 8 chains, no
+unknown control output on the RTL or the netlist, views read back).

@@ -11,8 +11,9 @@ a request and acknowledge register port on its own 250 MHz clock.
 
 ![layout](doc/images/layout.png)
 
-The routed block of release 1.1, run eco-rtl-2 (205.20 x 138.24 um die): histogram regfiles on
-the west edge, the table pairs of lane 0 (south) and lane 1 (north), the three
+The routed block of release 1.1, run eco-rtl-2, whose final database rel-11
+rebuilt byte for byte (205.20 x 138.24 um die): histogram regfiles on the west
+edge, the table pairs of lane 0 (south) and lane 1 (north), the three
 line-buffer macros at the middle, the predictors in the east half.
 
 ## Status
@@ -34,17 +35,23 @@ the RTL of 1.0 and 1.0.1 is frozen at commit `3d55a31`; 1.1 is `rtl/` with
   (`runs/repeat.rst`, `runs/digests-1.0.1.txt`). Route-8's views were written again with
   the bounded models of commit `ffa8482` and read back with every port bit
   within flat timing.
-- Release 1.1: run eco-rtl-2 is `make -k eco-signoff` on route-8's database
-  at commit `3182a1e`. `signoff run signoff/jorhat_fre_eco.toml` printed
-  SIGNOFF PASS (30 checks, `frozen`, `equiv`, `goals`, `record` and `lock`
-  among them), and every own check of the ECO's final database passed: layout,
-  clock, fanout, scan shift, four-state check on the netlist, views and their
-  read-back (`runs/eco_narrow_range.rst`).
+- Release 1.1: run rel-11 is one `make -k signoff` from a clean clone of
+  commit `4c44dd8` on 8 threads, beside the locked limits: the 1.0.1 base,
+  byte-identical to route-8 and printing SIGNOFF PASS, then the ECO, for
+  which `signoff run signoff/jorhat_fre_eco.toml` printed SIGNOFF PASS (30
+  checks, `frozen`, `equiv`, `goals`, `record` and `lock` among them). Every
+  own check of both final databases passed: layout, clock, fanout, scan shift,
+  four-state check on the netlist, views and their read-back. Make exited 0
+  after 150 minutes. The ECO's databases, DEF and netlist equal those of
+  eco-rtl-2 (`make -k eco-signoff` at `3182a1e` on route-8's database) byte
+  for byte, and GDS and SPEF but for their dates (`runs/eco_narrow_range.rst`,
+  `runs/digests-1.1.txt`).
 
 `signoff/pending` has no rows, so it is not in the tree. The table gives
-release 1.1 (eco-rtl-2) beside 1.0.1 (route-8).
+release 1.1 (rel-11, equal to eco-rtl-2) beside 1.0.1 (route-8, equal to
+rel-11's base).
 
-| Target (specification) | Limit | 1.1 (eco-rtl-2) | 1.0.1 (route-8) |
+| Target (specification) | Limit | 1.1 (rel-11) | 1.0.1 (route-8) |
 |---|---|---|---|
 | `pix_clk` setup at SS, 5% OCV, 28 ps uncertainty | 0.941 ns | +17.7 ps worst slack over both modes and every corner (sign-off), at `g_lane[0].u_reshape/bl_y[1]` | +26.2 ps |
 | `reg_clk` | 4.0 ns | met (sign-off) | met |
@@ -75,10 +82,6 @@ Open and weak points:
 - The drop uses 2.64% of the 3% allowed, so 0.36% is left for the chip's own
   grid, package and bumps, and only at the bump positions of
   `doc/integration.rst`.
-- Release 1.1 has not yet been built by one `make -k signoff` from a clean
-  checkout, base and ECO in one run. Eco-rtl-2 ran in route-8's tree after
-  the base, and reused eco-rtl-1's patched database, because the ECO script
-  changed only in the name of its output file (`runs/eco_narrow_range.rst`).
 - The hand-off models are bounded by flat timing at the constraint's 5 fF
   port load and an ideal input slew. At other loads the arcs follow the
   nominal slope, and the input checks are scalars (`runs/views.rst`).
