@@ -30,11 +30,12 @@ the RTL of 1.0 and 1.0.1 is frozen at commit `3d55a31`; 1.1 is `rtl/` with
   work tree beside the locked limits. `signoff run signoff/jorhat_fre.toml`
   printed SIGNOFF PASS (30 checks, `record` and `lock` among them), every own
   check passed and make exited 0 after 92 minutes. A second clean build of the
-  same commit (rel-B) gave byte-identical databases from synthesis to the final
-  database, DEF and netlist, and GDS and SPEF equal but for their dates
-  (`runs/repeat.rst`, `runs/digests-1.0.1.txt`). Route-8's views were written again with
-  the bounded models of commit `ffa8482` and read back with every port bit
-  within flat timing.
+  same commit (rel-B) and the base of rel-11 below gave byte-identical
+  databases from synthesis to the final database, DEF and netlist, and GDS
+  and SPEF equal but for their dates (`runs/repeat.rst`,
+  `runs/digests-1.0.1.txt`). Route-8's views were written again with the
+  bounded models of commit `ffa8482` and read back with every port bit within
+  flat timing.
 - Release 1.1: run rel-11 is one `make -k signoff` from a clean clone of
   commit `4c44dd8` on 8 threads, beside the locked limits: the 1.0.1 base,
   byte-identical to route-8 and printing SIGNOFF PASS, then the ECO, for
@@ -48,8 +49,9 @@ the RTL of 1.0 and 1.0.1 is frozen at commit `3d55a31`; 1.1 is `rtl/` with
   `runs/digests-1.1.txt`).
 
 `signoff/pending` has no rows, so it is not in the tree. The table gives
-release 1.1 (rel-11, equal to eco-rtl-2) beside 1.0.1 (route-8, equal to
-rel-11's base).
+release 1.1 (rel-11 at commit `4c44dd8`, equal to eco-rtl-2) beside 1.0.1
+(route-8 at commit `b5cac57`, equal to rel-11's base); every figure comes
+from those runs.
 
 | Target (specification) | Limit | 1.1 (rel-11) | 1.0.1 (route-8) |
 |---|---|---|---|
