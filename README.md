@@ -144,7 +144,8 @@ The project needs, on the PATH: `signoff` (the project's sign-off tool; only
 its SIGNOFF PASS signs the design off), Yosys with `read_slang`, OpenROAD with
 OpenSTA, Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices and Python 3, and the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, which the
-flow reads where it lies.
+flow reads where it lies (`.ci/run` takes `/opt/orfs/flow` where `FLOW_HOME`
+is not set, and stops if the platform is not there).
 
 ## Layout of the repository
 
