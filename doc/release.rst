@@ -190,7 +190,10 @@ route-8's database) byte for byte, and GDS and SPEF but for their dates, so
 the figures below are both runs'. ``runs/digests-1.1.txt`` holds the digests
 of the 1.1 final views, and
 ``python3 scripts/build_digest.py --check runs/digests-1.1.txt`` compares a
-rebuild with them.
+rebuild with them. Rel-12, one ``make -k signoff`` from a clean clone of
+``821f425`` (sources, patch and flow equal to ``4c44dd8``'s) on a machine set
+up afresh, rebuilt base and ECO byte for byte, passed both digest lists, and
+printed SIGNOFF PASS for 1.0.1 and for 1.1 with every own check passing.
 
 .. list-table::
    :header-rows: 1

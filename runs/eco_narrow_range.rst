@@ -271,6 +271,18 @@ and every own check of the ECO's final database passed: the layout check
 the netlist, and the 1.1 views read back with every port bit within flat
 timing.
 
+Rel-12, one ``make -k signoff`` from a clean clone of ``821f425`` on a
+machine set up afresh (``runs/repeat.rst``), built the same ECO again:
+``patched.odb`` ``950460b310b5c1d2`` and ``eco.odb`` ``fdc87d2d7d9d5111``, and
+``python3 scripts/build_digest.py --check runs/digests-1.1.txt`` gave
+``5 of 5 files equal the committed digests``. Its 1.1 sign-off printed
+``SIGNOFF PASS jorhat_fre_eco: 30 passed; not applicable: antenna, rebuilt,
+levels, faults``; the layout check (8 of 8, 730 of 58,499 cells SLVT), the
+fanout check (24 sinks at most, 0 of 2,829 registers over), scan shift (8 of
+8 chains), the netlist four-state check (7 control outputs, 0 unknown
+cycles) and the read-back of the 1.1 views passed. Make exited 0 after 177
+minutes, CI having run beside it for 19 of them.
+
 Not checked
 ===========
 

@@ -168,3 +168,22 @@ and every own check of the base passed with route-8's figures (layout check
 8 of 8, ``pix_clk`` insertion 282.6 / 228.2 / 203.6 ps and skew 48.4 / 51.8 /
 58.7 ps at SS / TT / FF, fanout 24 at most, scan shift 8 of 8 chains, no
 unknown control output on the RTL or the netlist, views read back).
+
+Fourth build: rel-12, on a new machine
+======================================
+
+Rel-12 is one ``make -k signoff`` from a clean clone of commit ``821f425``
+(flow inputs equal to ``4c44dd8``'s) on 8 threads, beside the locked limits,
+on a machine set up afresh: none of the earlier builds' files were on it.
+CI (``.ci/run``) ran beside it for its first 19 minutes. Every stage
+database of the base equals route-8's and rel-11's, from ``synth.v``
+``10da2837db0ecfff`` to ``final.odb`` ``92e1e8cd3dc313a1`` (the same eleven
+digests as above), and the committed digests of the final views pass::
+
+   build digest: 5 of 5 files equal the committed digests
+
+The base sign-off printed ``SIGNOFF PASS jorhat_fre: 30 passed; not
+applicable: frozen, antenna, rebuilt, levels``, and every own check passed
+with route-8's figures (layout 8 of 8, 729 of 58,335 cells SLVT, ``pix_clk``
+insertion 282.6 / 228.2 / 203.6 ps and skew 48.4 / 51.8 / 58.7 ps at SS / TT
+/ FF, scan shift 8 of 8 chains, views read back).

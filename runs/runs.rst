@@ -275,3 +275,14 @@ fakeram Liberty, which has a typical view only, is an estimate.
      - 8,408
      - 52.1%
      - ``eco_narrow_range.rst``, ``repeat.rst``
+   * - rel-12
+     - ``821f425`` (1.1)
+     - one ``make -k signoff`` from a clean clone on a machine set up afresh: 1.0.1 base to GDS, its sign-off (SIGNOFF PASS) and own checks, the ECO, the 1.1 sign-off (SIGNOFF PASS) and own checks; base and ECO equal to rel-11 byte for byte
+     - +17.7 (sign-off, 1.1); +26.2 (1.0.1)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 8,408
+     - 52.1%
+     - ``eco_narrow_range.rst``, ``repeat.rst``

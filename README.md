@@ -47,6 +47,11 @@ the RTL of 1.0 and 1.0.1 is frozen at commit `3d55a31`; 1.1 is `rtl/` with
   eco-rtl-2 (`make -k eco-signoff` at `3182a1e` on route-8's database) byte
   for byte, and GDS and SPEF but for their dates (`runs/eco_narrow_range.rst`,
   `runs/digests-1.1.txt`).
+- Rebuild on a new machine: run rel-12, one `make -k signoff` from a clean
+  clone of commit `821f425` (flow inputs equal to `4c44dd8`'s) on a machine
+  set up afresh, gave the same base and ECO byte for byte (both digest lists
+  pass), SIGNOFF PASS for 1.0.1 and 1.1, and every own check passing; make
+  exited 0 after 177 minutes, with CI beside it for 19 of them.
 
 `signoff/pending` has no rows, so it is not in the tree. The table gives
 release 1.1 (rel-11 at commit `4c44dd8`, equal to eco-rtl-2) beside 1.0.1
