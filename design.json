@@ -70,7 +70,8 @@
       "+test=frames",
       "+test=extremes",
       "+test=tables",
-      "+test=cropped"
+      "+test=cropped",
+      "+test=narrow"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,15 +18,21 @@ Release 1.1
 ===========
 
 Release 1.1 narrows the base layer to luma 64 to 940 and chroma 64 to 960. It
-is ``rtl/`` with ``eco/narrow_range.patch``, laid out as an ECO on the final
-database of release 1.0.1, so the outline, pins, pin order, power grid, clock
-tree and the place of every 1.0.1 cell are unchanged, and the integration
-below holds for it. ``make -k signoff`` writes its views into
-``build/eco/jorhat_fre/views/`` with the same files and names as 1.0.1's. Run
-eco-rtl-2 (``runs/eco_narrow_range.rst``) signed it off with setup +17.7 ps
-at SS and hold +5.1 ps at FF. Its mean clock arrivals, to which the chip
-balances its tree, are 234.8, 179.8 and 152.3 ps for ``pix_clk`` at SS, TT
-and FF, within 1.0 ps of route-6's, and its drop is 2.64%, as before.
+was laid out as an ECO on the final database of release 1.0.1, so the outline,
+pins, pin order, power grid, clock tree and the place of every 1.0.1 cell are
+unchanged, and the integration below holds for it. Run eco-rtl-2
+(``runs/eco_narrow_range.rst``) signed it off with setup +17.7 ps at SS and
+hold +5.1 ps at FF. Its mean clock arrivals, to which the chip balances its
+tree, are 234.8, 179.8 and 152.3 ps for ``pix_clk`` at SS, TT and FF, within
+1.0 ps of route-6's, and its drop is 2.64% (an estimate), as before.
+Release 1.1 is rebuilt from its commit, ``4c44dd8``, as given in the release
+notes, section *Rebuilding released layouts*. ``make -k signoff`` there
+writes its views into ``build/eco/jorhat_fre/views/`` with the same files and
+names as 1.0.1's.
+
+From release 1.2 on, the narrow-range design is laid out in full from
+``rtl/``, and its views are written into ``build/jorhat_fre/views/``. Release
+1.2 is being laid out and has no measured figures yet.
 
 Views
 =====

@@ -16,9 +16,11 @@ Ports
 
 Widths are given for ``LANES`` = 2, the configuration that is built and
 signed off. The ports, registers and timing are the same in releases 1.0,
-1.0.1 and 1.1. In release 1.1 (``rtl/`` with ``eco/narrow_range.patch``) the
-base-layer samples on ``m_bl_tdata`` are narrow range, luma 64 to 940 and
-chroma 64 to 960, and the enhancement layer is computed from them.
+1.0.1 and 1.1, and ``rtl/`` keeps them. The base-layer samples on
+``m_bl_tdata`` are narrow range, luma 64 to 940 and chroma 64 to 960, as of
+release 1.1 and in ``rtl/`` since the commit that folds the narrow-range change
+into the sources. In releases 1.0 and 1.0.1 they are full range, 0 to 1023.
+The enhancement layer is computed from the base layer as it is sent.
 
 .. list-table::
    :header-rows: 1

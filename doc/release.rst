@@ -16,9 +16,10 @@ documents, run records and the mutant proofs, and no input of the flow's
 stages. The records of the run are in ``runs/route.rst`` and
 ``runs/signoff.csv``.
 
-The RTL is frozen at commit ``3d55a31``. The functional behaviour, the latency
-of 18 ``pix_clk`` cycles and the register map are those of the specification
-and the interface manual of this commit.
+The RTL of releases 1.0 and 1.0.1 is frozen at commit ``3d55a31``. The
+functional behaviour, the latency of 18 ``pix_clk`` cycles and the register
+map are those of the specification and the interface manual of the release
+commit.
 
 Views
 -----
@@ -168,9 +169,9 @@ Release 1.1
 ===========
 
 Release 1.1 clips the base layer to narrow range, luma 64 to 940 and chroma
-64 to 960, as the specification's section on releases gives. It is ``rtl/``
-with ``eco/narrow_range.patch``, built as an ECO on the final database of
-1.0.1 (``runs/eco_narrow_range.rst``). Commit ``4c44dd8`` is the release's
+64 to 960, as the specification gives. It is the ``rtl/`` of its commit with
+``eco/narrow_range.patch``, built as an ECO on the final database of 1.0.1
+(``runs/eco_narrow_range.rst``). Commit ``4c44dd8`` is the release's
 identifier: run rel-11 built and signed it off from a clean clone of that
 commit. Its sources, patch and flow equal those of commit ``3182a1e``, where
 eco-rtl-2 ran; the commits between add the sign-off record's 1.1 rows, run
@@ -226,9 +227,9 @@ printed SIGNOFF PASS for 1.0.1 and for 1.1 with every own check passing.
      - at most 495
      - 474
 
-The 1.1 views are written from the ECO's final database into
-``build/eco/jorhat_fre/views/`` by ``make eco-views`` and read back by
-``make eco-read-views``, with the same files as 1.0.1. Mean clock arrivals
+At commit ``4c44dd8`` the 1.1 views are written from the ECO's final
+database into ``build/eco/jorhat_fre/views/`` by ``make eco-views`` and read
+back by ``make eco-read-views``, with the same files as 1.0.1. Mean clock arrivals
 for balancing at the chip are 234.8, 179.8 and 152.3 ps for ``pix_clk`` at
 SS, TT and FF.
 
@@ -236,3 +237,62 @@ Limits of 1.1, beside those of 1.0 that remain:
 
 - The new cones carry synthesis sizes. The lane 0 base-layer luma path is
   the block's worst setup path, at +17.7 ps.
+
+Rebuilding released layouts
+===========================
+
+A released layout is rebuilt from a clean clone of its commit by one
+``make -k signoff`` on the 8 threads that ``flow/config.mk`` pins, and the
+result is compared with the committed digests of its final database, DEF,
+netlist, GDS and SPEF. The paths in a digest list start at the project root,
+so the check runs in the root of the clone. Commit ``b5cac57``
+holds neither ``scripts/build_digest.py`` nor a digest list, and ``4c44dd8``
+lacks ``runs/digests-1.1.txt``, so both are taken from a checkout of the
+current sources (``SRC`` below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Clean clone of
+     - Built by ``make -k signoff``
+     - Check in the clone's root
+   * - 1.0.1
+     - ``b5cac57``, or a later commit before the fold whose base flow inputs
+       equal it
+     - the 1.0.1 base in ``build/jorhat_fre/``
+     - ``python3 SRC/scripts/build_digest.py --check SRC/runs/digests-1.0.1.txt``
+   * - 1.1
+     - ``4c44dd8``
+     - the 1.0.1 base in ``build/jorhat_fre/``, then the ECO in
+       ``build/eco/jorhat_fre/``
+     - ``python3 SRC/scripts/build_digest.py --check SRC/runs/digests-1.1.txt``,
+       and the 1.0.1 list for the base
+
+Between ``b5cac57`` and the last commit before the fold, the RTL, the
+constraints, ``flow/config.mk`` and the stage scripts are equal, and only the
+views, ECO and digest scripts change. The bounded timing models of 1.0.1 are
+written by the views scripts of ``ffa8482`` and later, so a clone of
+``b5cac57`` gives the 1.0.1 final database with views of the earlier models.
+Route-8 wrote ``runs/digests-1.0.1.txt``, and rel-B (at ``b5cac57``), rel-11
+(at ``4c44dd8``) and rel-12 (at ``821f425``) passed it (``runs/repeat.rst``).
+Rel-12, whose sources, patch and flow equal those of ``4c44dd8``, also passed
+``runs/digests-1.1.txt``.
+
+On the main line after the commit that folds the narrow-range change into the
+sources, ``eco/narrow_range.patch``, the 1.1 ``design.json`` in ``eco/``, the
+1.1 sign-off configuration ``signoff/jorhat_fre_eco.toml`` and its
+``[frozen]`` table are removed. Release 1.1 can therefore be rebuilt only from
+its commit. ``make -k signoff`` on the main line builds the folded sources in
+``build/jorhat_fre/``, a different design from 1.0.1, so neither digest list
+applies to it. The ECO targets (``make eco-src``, ``make eco``,
+``make eco-signoff``) stay for the next ECO and take the patch as
+``ECO_PATCH=FILE`` on the make command line.
+
+Release 1.2
+===========
+
+Release 1.2 is a full layout of the folded sources, with the narrow-range base
+layer of the specification, and is not an ECO. Its RTL is frozen at the commit
+that folds the narrow-range change into the sources. Release 1.2 is being laid
+out and has no figures yet.

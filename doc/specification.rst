@@ -152,8 +152,10 @@ Sample formats
      - 12-bit unsigned
    * - HDR chroma ``Cb``, ``Cr``
      - 12-bit unsigned, zero at 2048
-   * - base-layer luma and chroma
-     - 10-bit unsigned, chroma zero at 512
+   * - base-layer luma
+     - 10-bit unsigned, 64 to 940
+   * - base-layer chroma
+     - 10-bit unsigned, 64 to 960, zero at 512
    * - enhancement layer
      - 8-bit unsigned
 
@@ -170,7 +172,12 @@ holds a 10-bit code and a 6-bit slope. The table is stored as 256 words of
 ``16j+15 .. 16j``, with the code in the low 10 bits and the slope in the high
 6 bits. With ``f = Y[1:0]``::
 
-   BL_Y = min(1023, code + ((slope * f + 2) >> 2))
+   BL_Y = clip(code + ((slope * f + 2) >> 2), 64, 940)
+
+The base layer is narrow-range video (ITU-R BT.2100), because the base-layer
+encoders accept nothing else. The line buffer, the 2x2 average, both
+predictors and so the residuals take the clipped base layer, exactly as a
+decoder sees it.
 
 Chroma scaling
 --------------
@@ -178,7 +185,7 @@ Chroma scaling
 For ``C`` in Cb and Cr, with gain ``g`` (16-bit unsigned, 14 fraction bits)
 and offset ``o`` (10-bit signed) from ``CB_SCALE`` or ``CR_SCALE``::
 
-   BL_C = clip(512 + o + (((C - 2048) * g + 8192) >> 14), 0, 1023)
+   BL_C = clip(512 + o + (((C - 2048) * g + 8192) >> 14), 64, 960)
 
 Luma predictor
 --------------
@@ -548,20 +555,15 @@ pixel reset and cleared by a copy.
 Releases
 ========
 
-Releases 1.0 and 1.0.1 have the full-range base layer given above, and
-``rtl/`` implements them. Release 1.1 takes narrow-range 10-bit video
-(ITU-R BT.2100) for the base layer, luma codes 64 to 940 and chroma codes 64
-to 960::
+Releases 1.0 and 1.0.1 have a full-range base layer::
 
-   BL_Y = clip(code + ((slope * f + 2) >> 2), 64, 940)
-   BL_C = clip(512 + o + (((C - 2048) * g + 8192) >> 14), 64, 960)
+   BL_Y = min(1023, code + ((slope * f + 2) >> 2))
+   BL_C = clip(512 + o + (((C - 2048) * g + 8192) >> 14), 0, 1023)
 
-The line buffer, the 2x2 average, both predictors and so the residuals and the
-enhancement layer take the clipped base layer, exactly as a decoder sees it.
-Formats, the register map, the latency of 18 cycles and the throughput do not
-change. Release 1.1 is ``rtl/`` with ``eco/narrow_range.patch`` applied, which
-also carries the model, the bench and the copy of this specification with the
-1.1 rules in place. ``make eco-src`` writes the patched sources to
-``build/eco/src``.
+Release 1.1 introduced the narrow-range base layer as an ECO on the final
+database of 1.0.1. From the commit that folds the narrow-range change into the
+sources on, ``rtl/`` implements the rules given above. The sample widths, the
+register map, the latency of 18 cycles and the throughput do not differ
+between releases.
 
 .. include:: physical.rst

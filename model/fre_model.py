@@ -11,6 +11,12 @@ CLEAR_CYCLES = 128
 PIPE_EMPTY = 19
 LINE_BUFFER_BEATS = 3840
 
+# narrow-range base layer (ITU-R BT.2100 narrow range, 10 bits)
+LUMA_LOW = 64
+LUMA_HIGH = 940
+CHROMA_LOW = 64
+CHROMA_HIGH = 960
+
 # register map
 CTRL = 0x00
 STATUS = 0x01
@@ -126,13 +132,23 @@ def _code(a, k, reciprocal, weight, e):
     return (weight * cdf * 1023 + (256 - weight) * e * 65536 + (1 << 23)) >> 24
 
 
-def reshape_luma(table, y):
+def luma_level(table, y):
+    """Base-layer luma before the clip."""
     code, slope = table[y >> 2]
-    return min(1023, code + ((slope * (y & 3) + 2) >> 2))
+    return code + ((slope * (y & 3) + 2) >> 2)
+
+
+def reshape_luma(table, y):
+    return clip(luma_level(table, y), LUMA_LOW, LUMA_HIGH)
+
+
+def chroma_level(c, gain, offset):
+    """Base-layer chroma before the clip."""
+    return 512 + offset + (((c - 2048) * gain + 8192) >> 14)
 
 
 def scale_chroma(c, gain, offset):
-    return clip(512 + offset + (((c - 2048) * gain + 8192) >> 14), 0, 1023)
+    return clip(chroma_level(c, gain, offset), CHROMA_LOW, CHROMA_HIGH)
 
 
 def predict_luma(coefficients, x):
@@ -221,6 +237,13 @@ def process_beat(coefficients, table, y0, y1, cb, cr, odd, above):
     bl = bl_y0 | (bl_y1 << 10) | (bl_cb << 20) | (bl_cr << 30)
     el = el_y0 | (el_y1 << 8) | (el_cb << 16) | (el_cr << 24)
     return bl, el, current
+
+
+def beat_levels(coefficients, table, y0, y1, cb, cr):
+    """Base-layer levels of one beat before the clip: Y0, Y1, Cb, Cr."""
+    return (luma_level(table, y0), luma_level(table, y1),
+            chroma_level(cb, coefficients.cb_gain, coefficients.cb_offset),
+            chroma_level(cr, coefficients.cr_gain, coefficients.cr_offset))
 
 
 # bench timing (ps), as the testbench generates its clocks
@@ -418,6 +441,8 @@ class Result:
         self.dont_care = set()
         self.status = [None] * cycles
         self.events = []
+        # line parity, beat index and pre-clip levels of each accepted beat, main set
+        self.levels = {}
 
 
 class Model:
@@ -642,6 +667,7 @@ class Model:
                     if not odd:
                         even_line.append(current)
                     res.accepted[t] = True
+                    res.levels[t] = (odd, b) + beat_levels(frame['sets'][0], table, y0, y1, cb, cr)
                     res.bl[t] = bl
                     res.el[t] = el
                     if len(outputs) > 1:

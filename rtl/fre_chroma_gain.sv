@@ -45,10 +45,10 @@ module fre_chroma_gain (
 
     // clip
     always_ff @(posedge clk) begin
-        if (level_s3[15])
-            scaled <= 10'd0;
-        else if (level_s3[14:10] != 5'd0)
-            scaled <= 10'd1023;
+        if (level_s3[15] || level_s3[14:6] == 9'd0)
+            scaled <= 10'd64;
+        else if (level_s3[14:10] != 5'd0 || level_s3[9:6] == 4'hf)
+            scaled <= 10'd960;
         else
             scaled <= level_s3[9:0];
     end

@@ -20,6 +20,11 @@ module fre_reshape (
     logic [1:0]  fraction_s3;
     logic [7:0]  ramp;
     logic [10:0] sum;
+    logic [9:0]  ramp_high;
+    logic [6:0]  low_carry;
+    logic [10:0] high_carry;
+    logic        below;
+    logic        above;
 
     // table halves, the idle one open to the builder
     fre_ram_sp256x64 u_half0 (
@@ -59,8 +64,17 @@ module fre_reshape (
     assign ramp = 8'(slope_s3 * fraction_s3) + 8'd2;
     assign sum = {1'b0, code_s3} + {5'd0, ramp[7:2]};
 
+    // the clip conditions are carries formed beside the sum from the stage registers, not
+    // compares of the sum, so only the select follows the adder. ramp_high is the ramp with 83
+    // added above its fraction, and code plus it carries out of 10 bits when the sum is above 940.
+    assign ramp_high = 10'(slope_s3 * fraction_s3) + 10'd334;
+    assign low_carry = {1'b0, code_s3[5:0]} + {1'b0, ramp[7:2]};
+    assign high_carry = {1'b0, code_s3} + {3'd0, ramp_high[9:2]};
+    assign below = code_s3[9:6] == 4'd0 && !low_carry[6];
+    assign above = high_carry[10];
+
     always_ff @(posedge clk) begin
-        bl_y <= sum[10] ? 10'd1023 : sum[9:0];
+        bl_y <= below ? 10'd64 : above ? 10'd940 : sum[9:0];
     end
 
 endmodule
