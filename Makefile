@@ -80,7 +80,7 @@ $(BUILD_DIR)/clone.odb: $(BUILD_DIR)/clone.stamp
 
 # clock tree, and repair on the built tree
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/clone.odb FORCE
-	$(call stamp,flow/cts.tcl flow/cts_repair.tcl flow/cts_report.tcl flow/setup.tcl constraints/func.sdc $<,SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN THREADS)
+	$(call stamp,flow/cts.tcl flow/cts_repair.tcl flow/cts_report.tcl flow/scan.tcl flow/setup.tcl constraints/func.sdc $<,SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN THREADS)
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(call run,$(OPENROAD) flow/cts.tcl,cts)
@@ -124,7 +124,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 # model for each corner
 # The views carry the sign-off command's parasitics, so they follow a sign-off run on the same build.
 $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.gds FORCE
-	$(call stamp,flow/views.tcl flow/views_sdc.tcl flow/model_bounds.py flow/scan_order.py scripts/scan_shift.py scripts/gatelevel.py flow/setup.tcl constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(wildcard $(dir $(BUILD_DIR))signoff/$(DESIGN)/parasitics/*.spef),THREADS)
+	$(call stamp,flow/views.tcl flow/views_sdc.tcl flow/model_bounds.py flow/scan_order.py scripts/scan_shift.py scripts/gatelevel.py flow/setup.tcl constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/scan_order.txt $(wildcard $(dir $(BUILD_DIR))signoff/$(DESIGN)/parasitics/*.spef),THREADS)
 
 $(BUILD_DIR)/views.done: $(BUILD_DIR)/views.stamp
 	$(call run,$(OPENROAD) flow/views.tcl,views)
@@ -153,11 +153,14 @@ prove-mutants:
 early: $(BUILD_DIR)/place.odb
 	signoff run signoff/jorhat_fre.toml --early $(BUILD_DIR)/place.odb
 
-# release 1.1, narrow-range base layer: the frozen sources with eco/narrow_range.patch applied in
-# build/eco/src, its cases in tests/cases/narrow_range, and its bench by the sign-off tool
+# an ECO: the sources with a patch applied in build/eco/src, its cases, and its bench by the
+# sign-off tool. give the patch and the ECO's sign-off configuration on the command line, for example
+#   make eco ECO_PATCH=eco/NAME.patch ECO_CASES=tests/cases/NAME
+# release 1.1 was such an ECO (eco/narrow_range.patch, at commit 4c44dd8); its change is now part of
+# the sources.
 ECO_SRC = build/eco/src
-ECO_PATCH = eco/narrow_range.patch
-ECO_CASES = tests/cases/narrow_range
+ECO_PATCH ?=
+ECO_CASES ?=
 ECO_BASE_RTL ?= rtl
 
 .PHONY: eco-src eco-cases check-eco-cases bench-eco prove-mutants-eco eco-cases-on-base
@@ -165,6 +168,7 @@ ECO_BASE_RTL ?= rtl
 # a patch that needs an offset or fuzz no longer fits the frozen sources, so it fails here. the
 # physical design chapter is copied because the specification includes it
 eco-src:
+	@test -n "$(ECO_PATCH)" && test -f "$(ECO_PATCH)" || { echo "eco-src: give ECO_PATCH=FILE, a patch of the sources"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	git ls-files -z -- rtl model tb doc/specification.rst doc/physical.rst | xargs -0 cp --parents -t $(ECO_SRC)
@@ -173,6 +177,7 @@ eco-src:
 	if grep -E 'offset|fuzz' build/eco/patch.log; then echo "eco-src: $(ECO_PATCH) does not apply cleanly"; exit 1; fi
 
 eco-cases: eco-src
+	@test -n "$(ECO_CASES)" || { echo "eco-cases: give ECO_CASES=FOLDER"; exit 1; }
 	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_CASES)
 
 check-eco-cases: eco-cases
@@ -181,16 +186,16 @@ check-eco-cases: eco-cases
 bench-eco: eco-src
 	signoff run signoff/jorhat_fre_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench-eco
 
-# the 1.0 proofs of the surviving mutants, on the 1.1 sources
+# the proofs of the surviving mutants, on the patched sources
 prove-mutants-eco: eco-src
 	python3 scripts/mutants/prove.py -j 4 --root $(ECO_SRC) --out build/eco/mutants
 
-# the 1.1 bench on the 1.0 RTL: the narrow run must fail there
+# the patched bench on the unpatched RTL: a run that tests the change must fail there
 eco-cases-on-base: eco-src
 	scripts/bench_eco.sh --rtl $(ECO_BASE_RTL) --expect fail narrow
 
-# release 1.1 layout: the ECO on the 1.0.1 final database. the stages run in a second make, which
-# reads the patched sources that eco-src has just written.
+# an ECO's layout on the final database. the stages run in a second make, which reads the patched
+# sources that eco-src has just written.
 ECO_SYNTH = build/eco/synth
 ECO_BUILD = build/eco/$(DESIGN)
 ECO_SIGNOFF = build/signoff/$(DESIGN)_eco
@@ -249,7 +254,7 @@ $(ECO_BUILD)/gds.stamp: $(ECO_BUILD)/final.odb FORCE
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp
 	flow/gds.sh $(ECO_BUILD) > $(ECO_BUILD)/gds.log 2>&1 || { tail -30 $(ECO_BUILD)/gds.log; exit 1; }
 
-# the removed start cells that the 1.1 sign-off's [frozen] table excepts, written from the ECO's report
+# the removed start cells that the ECO sign-off's [frozen] table excepts, written from the ECO's report
 eco-frozen: eco
 	python3 flow/eco_frozen.py $(ECO_BUILD)/eco_cells.txt --out signoff/$(DESIGN)_eco.frozen.toml
 
@@ -257,7 +262,7 @@ check-eco-frozen: eco
 	python3 flow/eco_frozen.py $(ECO_BUILD)/eco_cells.txt --out $(ECO_BUILD)/frozen.toml
 	cmp $(ECO_BUILD)/frozen.toml signoff/$(DESIGN)_eco.frozen.toml
 
-# the 1.1 sign-off and the project's own checks on the ECO's final database
+# the ECO sign-off and the project's own checks on the ECO's final database
 eco-signoff: check-eco-frozen eco-signoff-run eco-check-final eco-check-clock eco-check-fanout eco-scan-shift eco-xprop-gates \
   eco-views eco-read-views
 
@@ -275,14 +280,14 @@ eco-check-fanout: eco
 	DB=$(ECO_BUILD)/final.odb $(OPENROAD) scripts/check_fanout.tcl
 
 eco-scan-shift: eco
-	python3 scripts/scan_shift.py $(ECO_BUILD)/final.v
+	python3 scripts/scan_shift.py $(ECO_BUILD)/final.v --order $(BUILD_DIR)/scan_order.txt
 
 eco-xprop-gates: eco
 	python3 scripts/xprop.py --netlist $(ECO_BUILD)/final.v
 
-# the 1.1 hand-off views, after the 1.1 sign-off run that gives their parasitics
+# the ECO's hand-off views, after its sign-off run that gives their parasitics
 eco-views: eco
-	BUILD_DIR=$(ECO_BUILD) SIGNOFF_DIR=$(ECO_SIGNOFF) $(OPENROAD) flow/views.tcl > $(ECO_BUILD)/views.log 2>&1 \
+	BUILD_DIR=$(ECO_BUILD) SIGNOFF_DIR=$(ECO_SIGNOFF) ECO_BASE_BUILD=$(BUILD_DIR) $(OPENROAD) flow/views.tcl > $(ECO_BUILD)/views.log 2>&1 \
 	  || { tail -30 $(ECO_BUILD)/views.log; exit 1; }
 	for corner in ss tt ff; do BUILD_DIR=$(ECO_BUILD) SIGNOFF_DIR=$(ECO_SIGNOFF) CORNER=$$corner $(OPENROAD) flow/views.tcl \
 	  > $(ECO_BUILD)/views_$$corner.log 2>&1 || { tail -30 $(ECO_BUILD)/views_$$corner.log; exit 1; }; done
@@ -291,7 +296,7 @@ eco-read-views: eco-views
 	BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS) scripts/read_views.sh
 
 # what CI runs on every landing
-ci: check-cases bench prove-mutants xprop place early check-layout check-sources eco-src check-eco-cases bench-eco
+ci: check-cases bench prove-mutants xprop place early check-layout check-sources
 
 # floorplan and scan targets held on the placed database
 .PHONY: check-layout
@@ -300,7 +305,7 @@ check-layout: $(BUILD_DIR)/place.odb
 
 # sign-off: the command with every check, then the project's own checks. make -k runs them all.
 .PHONY: sources check-sources read-views signoff signoff-run check-final check-clock check-fanout scan-shift xprop xprop-gates
-signoff: check-sources signoff-run check-final check-clock check-fanout scan-shift xprop xprop-gates views read-views eco-signoff
+signoff: check-sources signoff-run check-final check-clock check-fanout scan-shift xprop xprop-gates views read-views
 
 # the bump sites in the sign-off's power sources are written by the grid script, and the committed
 # copy must equal them

@@ -59,3 +59,6 @@ export GRT_ADJUSTMENT = 0.25
 # a block's internal hold reads a few picoseconds worse than alone; route-5 left +2.7 ps at FF.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 5
+
+# goal of the layout check (scripts/check_layout.tcl): hold buffers in the final database
+export HOLD_BUFFERS_MAX = 1000

@@ -121,6 +121,12 @@ foreach {iterm net} $macro_clocks {
 detailed_placement
 global_connect
 
+# scan chains stitched again along the built tree (flow/scan.tcl), their order written for the hand-off
+source flow/scan.tcl
+scan_order_by_tree $build/scan_order.txt
+detailed_placement
+global_connect
+
 # OpenSTA crashes when the constraints are read again in the session that edited the tree, so the
 # tree is written here and repaired and timed in a fresh session
 write_db $build/cts_tree.odb

@@ -19,7 +19,7 @@ report_tns -min -digits 1
 # Setup keeps a margin for the wires that routing adds, and hold a margin for the detailed router's detours.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+repair_hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

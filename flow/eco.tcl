@@ -65,7 +65,7 @@ set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
 global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Only new and resized cells may move. Every other cell is locked while the placer legalizes,
 # so that no routed pin moves under its wires.

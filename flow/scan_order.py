@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the scan order of a jorhat_fre gate netlist, each chain from its input port through its
-flops in shift order to its output port."""
+flops in shift order to its output port, after holding each chain to the order that the stitching
+intended (flow/scan.tcl)."""
 
 import argparse
 import os
@@ -10,7 +11,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(
 
 import gatelevel
 from gatelevel import CheckError
-from scan_shift import CHAINS, original_name, trace
+from scan_shift import CHAINS, order_fault, original_name, read_order, trace
 
 
 def scan_source(connectivity, flop):
@@ -30,7 +31,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
     parser.add_argument("output")
+    parser.add_argument("--expect", required=True, help="the stitching's intended order, which each chain must follow")
     args = parser.parse_args()
+    intended, _ = read_order(args.expect)
 
     cells = gatelevel.read_models()
     netlist = gatelevel.read_netlist(args.netlist)
@@ -61,6 +64,9 @@ def main():
         stages, port_out, inversions = trace(connectivity, port_in)
         if port_out != f"scan_out[{chain}]":
             raise CheckError(f"chain {chain} ends on {port_out}")
+        misorder = order_fault(stages, intended[chain]["flops"])
+        if misorder:
+            raise CheckError(f"chain {chain}: {misorder} in {args.expect}")
         clocks = sorted({connectivity.source_port(flop.pins.get("CLK"), ["CLK"]) or "none" for flop in stages})
         lines.append(f"chain {chain} {','.join(clocks)} {len(stages)} flops {inversions} inversions")
         lines.append(f"in {port_in}")

@@ -172,8 +172,13 @@ if {[info exists ::env(CORNER)]} {
   write_verilog -remove_cells $physical $views/jorhat_fre.v
   write_verilog -include_pwr_gnd $views/jorhat_fre_pg.v
 
-  # scan order, traced on the logic netlist
-  exec python3 flow/scan_order.py $views/jorhat_fre.v $views/jorhat_fre_scan.txt >@stdout 2>@stderr
+  # scan order, traced on the logic netlist and held to the order that the stitching wrote. an ECO
+  # keeps the base's chains, so its order file is the base's
+  set order $build/scan_order.txt
+  if {![file exists $order] && [info exists ::env(ECO_BASE_BUILD)]} {
+    set order $::env(ECO_BASE_BUILD)/scan_order.txt
+  }
+  exec python3 flow/scan_order.py --expect $order $views/jorhat_fre.v $views/jorhat_fre_scan.txt >@stdout 2>@stderr
 
   # constraints of each mode, each in a session of its own
   foreach mode {func shift} {

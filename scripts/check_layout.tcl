@@ -599,4 +599,31 @@ item routing {
         [$block getMinRoutingLayer] [$block getMinLayerForClock] $clock_top $supply
 }
 
+# hold buffers: every instance that repair_timing -hold inserted (it names each hold<N>), which must be
+# a buffer or a hold delay cell. The count is a goal of the release (HOLD_BUFFERS_MAX in
+# flow/config.mk, with its derivation).
+item hold_buffers {
+    set limit [setting HOLD_BUFFERS_MAX]
+    set count 0
+    set area 0.0
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^hold[0-9]+$} [lindex [split [$inst getName] /] end]]} {
+            continue
+        }
+        set master [$inst getMaster]
+        if {![regexp {^(BUFx|HB)} [$master getName]]} {
+            flaw "[$inst getName] is a [$master getName], not a buffer"
+        }
+        incr count
+        dict incr cells [$master getName]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    if {$count > $limit} {
+        flaw "$count hold buffers, above $limit"
+    }
+    set kinds [join [lmap {name number} $cells {string cat "$number $name"}] {, }]
+    format "%d hold buffers (%.1f um2%s), at most %d" $count $area [expr {$count ? ": $kinds" : ""}] $limit
+}
+
 finish

@@ -75,6 +75,56 @@ def trace(connectivity, start):
         net = cell.pins.get(output)
 
 
+def plain(name):
+    """an instance name without the escapes that the database and the netlist writer differ in"""
+    return name.replace("\\", "")
+
+
+def read_order(path):
+    """the intended order that the stitching wrote: for each chain its flops in shift order, and each
+    register clone with its original"""
+    if not os.path.isfile(path):
+        raise CheckError(f"no scan order file {path}")
+    chains = {}
+    clones = {}
+    chain = None
+    last = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "chain" and len(words) >= 5 and words[4] == "flops":
+                chain = int(words[1])
+                chains[chain] = {"clock": words[2], "count": int(words[3]), "flops": []}
+            elif words[0] in ("in", "out") and len(words) == 2 and chain is not None:
+                pass
+            elif words[0] == "flop" and len(words) >= 2 and chain is not None:
+                last = plain(words[1])
+                chains[chain]["flops"].append(last)
+            elif words[0] == "clone" and len(words) >= 2 and last is not None:
+                clones[plain(words[1])] = last
+            else:
+                raise CheckError(f"{path}:{number}: unreadable line: {line.strip()}")
+    if sorted(chains) != list(range(CHAINS)):
+        raise CheckError(f"{path} lists chains {sorted(chains)}, {CHAINS} expected")
+    for number, entry in chains.items():
+        if len(entry["flops"]) != entry["count"]:
+            raise CheckError(f"{path}: chain {number} says {entry['count']} flops and lists {len(entry['flops'])}")
+    return chains, clones
+
+
+def order_fault(traced, intended):
+    """where a traced chain leaves the intended order, or None"""
+    names = [plain(flop.name) for flop in traced]
+    for index, (got, want) in enumerate(zip(names, intended)):
+        if got != want:
+            return f"order differs at flop {index + 1}: traced {got}, intended {want}"
+    if len(names) != len(intended):
+        return f"order differs: {len(names)} flops traced, {len(intended)} intended"
+    return None
+
+
 def make_pattern(length, seed):
     """a one walking through each block of 16 bits, then sparse pseudo-random bits, at least twice
     the length in all"""
@@ -88,7 +138,10 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--work", help="folder for the simulation files (default build/simchk/scan_NAME)")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--order", help="the stitching's intended order (default scan_order.txt beside the netlist)")
     args = parser.parse_args()
+    order_path = args.order or os.path.join(os.path.dirname(os.path.abspath(args.netlist)), "scan_order.txt")
+    intended, intended_clones = read_order(order_path)
 
     stem = os.path.splitext(os.path.basename(args.netlist))[0]
     work = args.work or os.path.join("build/simchk", f"scan_{stem}")
@@ -117,6 +170,11 @@ def main():
                 raise CheckError(f"flops on {entry['clock']}, {CLOCKS[chain]} expected")
             if len(flops) * 2 + 16 > MAX_BITS:
                 raise CheckError(f"{len(flops)} flops, more than the bench holds")
+            if intended[chain]["clock"] != CLOCKS[chain]:
+                raise CheckError(f"the order file puts chain {chain} on {intended[chain]['clock']}")
+            misorder = order_fault(flops, intended[chain]["flops"])
+            if misorder:
+                raise CheckError(misorder)
         except CheckError as error:
             entry["fault"] = str(error)
         chains.append(entry)
@@ -146,6 +204,10 @@ def main():
         return None
 
     astray = [name for name in clones if scan_source(by_name[name]) != scan_source(by_name[original_name(name)])]
+    # every clone beside the original that the order file gives it
+    unlisted = sorted(name for name in clones
+                      if intended_clones.get(plain(name)) != plain(original_name(name)))
+    unlisted += sorted(name for name in intended_clones if name not in {plain(clone) for clone in clones})
 
     # bench inputs
     with open(os.path.join(work, "chains.mem"), "w") as table, open(os.path.join(work, "patterns.mem"), "w") as patterns:
@@ -206,8 +268,12 @@ def main():
     if astray:
         print(f"clones whose scan input is not their original's: {len(astray)}, first {astray[0]}")
         summary += f", {len(astray)} clone{'s' * (len(astray) != 1)} astray"
+    if unlisted:
+        print(f"clones not beside their original in {order_path}: {len(unlisted)}, first {unlisted[0]}")
+        summary += f", {len(unlisted)} clone{'s' * (len(unlisted) != 1)} not in the order"
+    print(f"order: every chain compared with {order_path}")
     print(summary)
-    return 0 if passed == CHAINS and not unscanned and not off_chain and not astray else 1
+    return 0 if passed == CHAINS and not unscanned and not off_chain and not astray and not unlisted else 1
 
 
 if __name__ == "__main__":

@@ -89,6 +89,14 @@ command = "db=build/faults/slvt_swap.odb; test -f $db || db=build/jorhat_fre/pla
 says = "are SLVT, above 25%"
 needs = ["build/jorhat_fre/place.odb"]
 
+# one hold buffer more than the release's goal
+[[fault]]
+name = "hold_buffer_count"
+build = "openroad -exit -no_init tests/faults/add_hold_buffers.tcl"
+command = "db=build/faults/hold_buffers.odb; test -f $db || db=build/jorhat_fre/place.odb; env DB=$db openroad -exit -no_init scripts/check_layout.tcl"
+says = "hold buffers, above"
+needs = ["build/jorhat_fre/place.odb"]
+
 # a register clocked straight from the clock port, outside the tree
 [[fault]]
 name = "clock_root_sink"
@@ -109,15 +117,24 @@ needs = ["build/jorhat_fre/clone.odb"]
 [[fault]]
 name = "scan_enable_cut"
 build = "python3 tests/faults/break_scan_chain.py build/jorhat_fre/final.v build/faults/scan_enable.v --how enable"
-command = "v=build/faults/scan_enable.v; test -f $v || v=build/jorhat_fre/final.v; python3 scripts/scan_shift.py $v"
+command = "v=build/faults/scan_enable.v; test -f $v || v=build/jorhat_fre/final.v; python3 scripts/scan_shift.py $v --order build/jorhat_fre/scan_order.txt"
 says = "scan shift: 8 chains, 7 passed, 1 failed"
 needs = ["build/jorhat_fre/final.v"]
 
 [[fault]]
 name = "scan_inputs_swapped"
 build = "python3 tests/faults/break_scan_chain.py build/jorhat_fre/final.v build/faults/scan_swap.v --how swap"
-command = "v=build/faults/scan_swap.v; test -f $v || v=build/jorhat_fre/final.v; python3 scripts/scan_shift.py $v"
+command = "v=build/faults/scan_swap.v; test -f $v || v=build/jorhat_fre/final.v; python3 scripts/scan_shift.py $v --order build/jorhat_fre/scan_order.txt"
 says = "scan flops on no chain"
+
+# two neighbours of one chain stitched in each other's place: the chain still shifts, and only the
+# comparison with the stitching's order file sees it
+[[fault]]
+name = "scan_order_swapped"
+build = "python3 tests/faults/break_scan_chain.py build/jorhat_fre/final.v build/faults/scan_order.v --how order"
+command = "v=build/faults/scan_order.v; test -f $v || v=build/jorhat_fre/final.v; python3 scripts/scan_shift.py $v --order build/jorhat_fre/scan_order.txt"
+says = "order differs at flop"
+needs = ["build/jorhat_fre/final.v"]
 needs = ["build/jorhat_fre/final.v"]
 
 # the pixel reset cut, in the RTL and in the final netlist
