@@ -126,6 +126,7 @@ name = "scan_inputs_swapped"
 build = "python3 tests/faults/break_scan_chain.py build/jorhat_fre/final.v build/faults/scan_swap.v --how swap"
 command = "v=build/faults/scan_swap.v; test -f $v || v=build/jorhat_fre/final.v; python3 scripts/scan_shift.py $v --order build/jorhat_fre/scan_order.txt"
 says = "scan flops on no chain"
+needs = ["build/jorhat_fre/final.v"]
 
 # two neighbours of one chain stitched in each other's place: the chain still shifts, and only the
 # comparison with the stitching's order file sees it
@@ -134,7 +135,6 @@ name = "scan_order_swapped"
 build = "python3 tests/faults/break_scan_chain.py build/jorhat_fre/final.v build/faults/scan_order.v --how order"
 command = "v=build/faults/scan_order.v; test -f $v || v=build/jorhat_fre/final.v; python3 scripts/scan_shift.py $v --order build/jorhat_fre/scan_order.txt"
 says = "order differs at flop"
-needs = ["build/jorhat_fre/final.v"]
 needs = ["build/jorhat_fre/final.v"]
 
 # the pixel reset cut, in the RTL and in the final netlist
