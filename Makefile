@@ -315,8 +315,10 @@ sources: $(BUILD_DIR)/pdn.odb
 check-sources: $(BUILD_DIR)/pdn.odb
 	cmp $(BUILD_DIR)/power_sources.toml signoff/$(DESIGN).sources.toml
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_ARGS ?=
 signoff-run: $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
-	signoff run signoff/jorhat_fre.toml
+	signoff run signoff/jorhat_fre.toml $(SIGNOFF_ARGS)
 
 check-final: $(BUILD_DIR)/final.odb
 	DB=$< $(OPENROAD) scripts/check_layout.tcl

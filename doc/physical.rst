@@ -225,7 +225,7 @@ the core, and its density is set by those corners.
 Clock tree
 ----------
 
-``pix_clk`` clocks the datapath, the nine macros and the eight clock gates.
+``pix_clk`` clocks the datapath, the nine macros and the nineteen clock gates.
 It enters at the middle of the south edge, 69 um from the die centre, where a
 west-edge entry would be 103 um away. The tree is built by the tree builder
 from the pin rather than as a hand-built trunk, which leaves the gated
@@ -238,21 +238,28 @@ which left three register clock pins at 60.4 ps of slew against 60 ps at TT in
 run route-2. Clock nets are routed on M4 to M7, and before routing their wires
 are estimated with the RC of M5.
 
-The eight clock gates are ``ICGx1`` cells instantiated by the RTL (``fre_icg``).
-They gate the shadow-register load, the CDF builder, the line-buffer packing
-and read, and in each chroma predictor the pipeline and the term registers
-held for a pair's two cycles. The chroma predictors idle on even lines.
+The nineteen clock gates are ``ICGx1`` cells instantiated by the RTL
+(``fre_icg``). Eight gate registers: the shadow-register load, the CDF
+builder, the line-buffer packing and read, and in each chroma predictor the
+pipeline and the term registers held for a pair's two cycles. The chroma
+predictors idle on even lines. Eleven gate the macros' clock pins, one for
+each pin, with the macro's own enable (``ce`` of each ``fakeram_256x64``,
+``ren`` for the read clock and ``wen`` for the write clock of each regfile):
+a macro does nothing at an edge where its enable is low, and its view
+charges the clock pin at every edge.
 The builder makes a subtree below each gate, with the gate's clock pin as a
 sink of the tree above. The ``ICG`` cells are dont-use in the flow, so repair
 neither resizes the gates nor adds others. Each gate's
 ``SE`` pin is on ``scan_en``, so every gated branch clocks during shift.
 
 The builder would put the macros on a separate tree, clocked well before
-the registers. Their eleven clock pins (``clk`` of each ``fakeram_256x64``,
-``wclk`` and ``rclk`` of each regfile) are therefore taken off before the tree
-is built. Each is then hung on the register tree through a buffer of
-the same cell as the nearest leaf buffer that clocks flops, driven from the
-same net, so that the macro sees the latency of the registers around it.
+the registers. The clock pins of their eleven gates are therefore taken off
+before the tree is built. Each gate is then hung on the register tree where
+a buffer of the nearest leaf's cell would stand: driven from the net of the
+nearest leaf buffer that clocks flops, placed at the macro's clock pin and
+swapped to ``ICGx4`` in SLVT, so that the macro sees about the latency of the
+registers around it. A macro clock pin without a gate would be hung through
+such a buffer.
 Leaves that feed a clock gate's clock pin do not count, since they sit a gate
 and a subtree earlier than the registers. The tree is written to
 the database and repaired and timed in a fresh session, because OpenSTA
@@ -269,14 +276,29 @@ Scan
 ----
 
 Each flop is swapped for its ``SDFH`` scan twin of the same drive and
-threshold voltage before placement, and the chains are stitched by placement
-after global placement. There are eight chains, so that no chain crosses a
-clock domain.
+threshold voltage before placement. There are eight chains, so that no chain
+crosses a clock domain. The chains are stitched twice.
 
-Chains 0 to 6 take the ``pix_clk`` flops, split into seven bands of equal
-count from west to east, and chain 7 takes the ``reg_clk`` flops. Each band is
-walked in columns 5 um wide, up and down in turn, starting from the south edge
-where the scan ports are.
+After global placement, chains 0 to 6 take the ``pix_clk`` flops, split into
+seven bands of equal count from west to east, and chain 7 takes the
+``reg_clk`` flops. Each band is walked in columns 5 um wide, up and down in
+turn, starting from the south edge where the scan ports are. This order gives
+placement the load of a chain.
+
+Once the clock tree is built, the chains are stitched again along the tree
+(``flow/scan.tcl``, ``scan_order_by_tree``), so that neighbours in a chain
+share a leaf: a scan hop between two leaves carries the skew between them,
+and hold repair put a buffer on most such hops. Each clock's tree is walked
+depth first from its port. At each net the walk takes the flops on the net as
+one group and each subtree below a buffer or clock gate as another, and visits
+them nearest first from where it stands; the flops of a group follow each
+other nearest first. The ``pix_clk`` sequence is cut into chains 0 to 6 of
+equal count, and the ``reg_clk`` sequence is chain 7. The scan ports stay
+where they are; buffers that fed only the old hops are removed. The
+stitching writes the order to ``scan_order.txt`` in the build folder, which
+is the order that ``scripts/scan_shift.py`` holds each traced chain to, and
+the scan order view of the hand-off (``flow/scan_order.py`` traces the final
+netlist and fails on any difference).
 
 Each flop passes its inverted output (``QN``) to the next scan input. No chain
 may end on the first stage of a synchronizer, because that flop samples an

@@ -60,5 +60,9 @@ export GRT_ADJUSTMENT = 0.25
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 5
 
-# goal of the layout check (scripts/check_layout.tcl): hold buffers in the final database
-export HOLD_BUFFERS_MAX = 1000
+# goal of the layout check (scripts/check_layout.tcl): hold buffers in the final database. 1.1 held
+# 3,353, four in five on scan hops. With the chains stitched along the built tree and the hold delay
+# cells freed, the flow on the 1.0 sources held 657 at the tree stage and 729 after global route; the
+# post-route repair added 6 to 10 in earlier runs, and the macros' clock gates stand where the macro
+# clock buffers stood. 900 leaves 170 for the gates' latency at the macro data pins.
+export HOLD_BUFFERS_MAX = 900

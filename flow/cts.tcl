@@ -19,10 +19,27 @@ foreach master [lsort -unique $macro_masters] {
   lappend macro_cells {*}[get_cells -hierarchical -filter "ref_name == $master"]
 }
 set macro_pins [get_pins -of_objects $macro_cells -filter "is_clock==1"]
+# A macro clock pin behind its own clock gate (the RTL's macro wrappers gate each macro clock with
+# the macro's enable) is hung by the gate: the gate's clock input is taken off instead of the pin.
 set macro_clocks {}
+set macro_gates {}
 foreach pin $macro_pins {
   set iterm [sta::sta_to_db_pin $pin]
-  lappend macro_clocks $iterm [$iterm getNet]
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 2} {
+    set gate_clock [$driver findITerm CLK]
+    lappend macro_clocks $gate_clock [$gate_clock getNet]
+    dict set macro_gates [$driver getName] $iterm
+    $gate_clock disconnect
+    continue
+  }
+  lappend macro_clocks $iterm $net
   $iterm disconnect
 }
 
@@ -37,7 +54,8 @@ detailed_placement
 
 # macro clock pins
 # Each macro pin gets its own buffer, of the same cell as the nearest leaf buffer and driven by the same
-# net, so that the macro sees the latency of the registers around it. Only leaves that clock flops
+# net, so that the macro sees the latency of the registers around it; a gated macro pin gets its gate
+# there instead. Only leaves that clock flops
 # count: the buffers that feed a clock gate's clock pin sit a gate and a subtree earlier, and bank 0
 # of the line buffer hung on one came 74 ps before the latest register in run route-4.
 proc is_tree_buffer {inst} {
@@ -90,7 +108,12 @@ proc distance {box x y} {
 
 set index 0
 foreach {iterm net} $macro_clocks {
-  set pin_box [$iterm getBBox]
+  set gate [$iterm getInst]
+  set target $iterm
+  if {[dict exists $macro_gates [$gate getName]]} {
+    set target [dict get $macro_gates [$gate getName]]
+  }
+  set pin_box [$target getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set leaves [leaf_buffers $net]
@@ -102,6 +125,16 @@ foreach {iterm net} $macro_clocks {
   set input [lindex [lmap term [$nearest getITerms] {
     if {[$term isInputSignal]} { $term getNet } else { continue }
   }] 0]
+  # a macro's clock gate takes the place of the buffer, at the drive of a large leaf buffer, next to
+  # the macro pin that it clocks
+  if {$target ne $iterm} {
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+    $iterm connect $input
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr index
+    continue
+  }
   set name macro_clkbuf_$index
   set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
   set output [odb::dbNet_create $block ${name}_net]

@@ -1,5 +1,6 @@
 module fre_hist (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst,
     input  logic        count,
     input  logic [7:0]  bin,
@@ -104,7 +105,8 @@ module fre_hist (
 
     // The mask stays open: a single mask net would have to reach 32 macro pins.
     fre_ram_2p128x64 u_ram (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
         .ren   (ren),
         .raddr (raddr),
         .rdata (ram_rdata),

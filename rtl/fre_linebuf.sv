@@ -160,7 +160,8 @@ module fre_linebuf #(
     end
 
     fre_ram_sp256x64 u_bank0 (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
         .ce    (bank_write[0] || bank_read[0]),
         .we    (bank_write[0]),
         .addr  (bank_addr[0]),
@@ -169,7 +170,8 @@ module fre_linebuf #(
     );
 
     fre_ram_sp256x64 u_bank1 (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
         .ce    (bank_write[1] || bank_read[1]),
         .we    (bank_write[1]),
         .addr  (bank_addr[1]),
@@ -178,7 +180,8 @@ module fre_linebuf #(
     );
 
     fre_ram_sp256x64 u_bank2 (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
         .ce    (bank_write[2] || bank_read[2]),
         .we    (bank_write[2]),
         .addr  (bank_addr[2]),

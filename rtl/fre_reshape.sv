@@ -1,5 +1,6 @@
 module fre_reshape (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        valid,
     input  logic [11:0] y,
     input  logic        read_half,
@@ -28,7 +29,8 @@ module fre_reshape (
 
     // table halves, the idle one open to the builder
     fre_ram_sp256x64 u_half0 (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
         .ce    (table_wen[0] | (valid & ~read_half)),
         .we    (table_wen[0]),
         .addr  (table_wen[0] ? table_addr : y[11:4]),
@@ -37,7 +39,8 @@ module fre_reshape (
     );
 
     fre_ram_sp256x64 u_half1 (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
         .ce    (table_wen[1] | (valid & read_half)),
         .we    (table_wen[1]),
         .addr  (table_wen[1] ? table_addr : y[11:4]),

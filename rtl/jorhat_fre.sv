@@ -376,6 +376,7 @@ module jorhat_fre #(
     for (genvar l = 0; l < LANES; l++) begin : g_lane
         fre_hist u_hist (
             .clk        (pix_clk),
+            .scan_en    (scan_en),
             .rst        (pix_rst),
             .count      (hist_count),
             .bin        (s1_y[12*l+4 +: 8]),
@@ -388,6 +389,7 @@ module jorhat_fre #(
 
         fre_reshape u_reshape (
             .clk         (pix_clk),
+            .scan_en     (scan_en),
             .valid       (s1_valid),
             .y           (s1_y[12*l +: 12]),
             .read_half   (read_half),

@@ -14,6 +14,39 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Release 1.2 goals, from the power record of release 1.1 (runs/power.rst) and written before its first
+# full layout run. 1.1 signed off at 80.24 mW in the odd-line window at TT and 8,408 um2 of cells.
+#
+# power: the fakeram views charge each macro clock pin 1.345 pJ at each edge whatever the enables are,
+# 2.86 mW a pin at 1.0625 GHz, and the macros are 41% of the 1.1 figure. In the window the enables
+# of bank 0, 1 and 2 of the line buffer are high in 20.5%, 0 and 0 of the cycles, the idle table half
+# of each lane in 0 and the histogram ports in 100% (scripts/gate_rates.sh), so gating each macro
+# clock with its enable removes 4.8 pins' worth, 13.7 mW. The hold buffers that the clock-aware scan
+# order and the delay cells remove (about 2,600 BUFx2 on scan hops) are given 0.5 mW, and the
+# goal keeps 3.0 mW for what the estimate leaves out (the gates' own power, a changed tree):
+# 80.2 - 13.7 - 0.5 + 3.0 = 69.0, rounded up to 70 mW, 12.8% below 1.1.
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
+# cell area: 1.1 holds 3,353 BUFx2 hold buffers (244 um2). The tree stage and global route of the
+# 1.2 flow on the 1.0 sources held 729 HB4xp67 and BUFx2 (74 um2) and 8,228 um2 of cells in all, so
+# the two hold changes give 165 um2 and the rest of the 308 um2 that 8,100 asks for has no change
+# behind it yet (signoff/pending).
+[[goal]]
+figure = "cell_area_um2"
+max = 8100
+
+# the margins that the recovery may not spend: setup at SS as the flow's repair keeps it for
+# routing, and hold at FF for the chip's flat timing
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # the kit's macros, simulated by the project's own models
 [[macro]]
 name = "fakeram_256x64"
