@@ -132,4 +132,40 @@ foreach inst [$block getInsts] {
   dict incr counts $group
 }
 close $out
+
+# each clock gate: the flops and macro clock pins below it, through buffers and inverters
+proc below {net} {
+  set flops 0
+  set macros 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      incr macros
+    } elseif {[regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr flops
+    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      set next [out_net $inst]
+      if {$next ne "NULL"} {
+        lassign [below $next] f m
+        incr flops $f
+        incr macros $m
+      }
+    }
+  }
+  return [list $flops $macros]
+}
+set gates [open "[file rootname $::env(OUT)]_gates.txt" w]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [out_net $inst]
+  lassign [expr {$net eq "NULL" ? {0 0} : [below $net]}] flops macros
+  puts $gates "[string map {\\ {}} [$inst getName]]\t[[$inst getMaster] getName]\t$flops\t$macros"
+}
+close $gates
 puts "power groups: $counts, written to $::env(OUT)"

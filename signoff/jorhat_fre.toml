@@ -14,16 +14,17 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Release 1.2 goals, from the power record of release 1.1 (runs/power.rst) and written before its first
-# full layout run. 1.1 signed off at 80.24 mW in the odd-line window at TT and 8,408 um2 of cells.
+# Release 1.2 goals, from the power record (runs/power.rst, on the 1.0.1 final database, whose sign-off
+# power 80.30 mW is 1.1's 80.24 but for the ECO's cells), written before the first full layout run of
+# the folded sources. 1.1 signed off at 80.24 mW in the odd-line window at TT and 8,408 um2 of cells.
 #
 # power: the fakeram views charge each macro clock pin 1.345 pJ at each edge whatever the enables are,
-# 2.86 mW a pin at 1.0625 GHz, and the macros are 41% of the 1.1 figure. In the window the enables
-# of bank 0, 1 and 2 of the line buffer are high in 20.5%, 0 and 0 of the cycles, the idle table half
-# of each lane in 0 and the histogram ports in 100% (scripts/gate_rates.sh), so gating each macro
-# clock with its enable removes 4.8 pins' worth, 13.7 mW. The hold buffers that the clock-aware scan
-# order and the delay cells remove (about 2,600 BUFx2 on scan hops) are given 0.5 mW, and the
-# goal keeps 3.0 mW for what the estimate leaves out (the gates' own power, a changed tree):
+# 2.86 mW a pin at 1.0625 GHz, 31.45 mW over the eleven pins, 39% of the figure. In the window the
+# enables of bank 0, 1 and 2 of the line buffer are high in 20.5%, 0 and 0 of the cycles, the idle
+# table half of each lane in 0 and the histogram ports in 100% (scripts/gate_rates.sh), so gating each
+# macro clock with its enable removes 4.8 pins' worth, 13.7 mW. The hold buffers that the clock-aware
+# scan order and the delay cells remove are given 0.5 mW of their 0.65, and the goal keeps 3.0 mW for
+# what the estimate leaves out (the gates' own power, a changed tree):
 # 80.2 - 13.7 - 0.5 + 3.0 = 69.0, rounded up to 70 mW, 12.8% below 1.1.
 [[goal]]
 figure = "power_mw"
