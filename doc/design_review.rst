@@ -7,8 +7,13 @@ requirements three times, once for ordinary operation, once for limits, errors
 and mode changes, and once for the budgets. The reviewers had no part in the
 design and worked concrete cases through the plan step by step, reporting only
 faults they could show. Findings DR-1 to DR-10 come from the first reading and
-R2-1 to R2-5 from a second reading of the corrected plan. A run marked planned
-does not exist yet.
+R2-1 to R2-5 from a second reading of the corrected plan. Findings R3-1 to
+R3-7 come from a reading of the macro clock gating of release 1.2 (commit
+``d72be96``) by a reviewer who had no part in the change and saw only the
+specification, the change and the two macro models; the reviewer worked the
+enable timing, shift mode, a reset alone and mode changes mid-frame through
+the RTL by reasoning, without simulation. A run marked planned does not exist
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +202,65 @@ does not exist yet.
        of run route-6 use that window (80.3 mW at TT, 2.64% on VDD and 2.46%
        on VSS fed at the bumps, estimates). The early drop run is no longer
        in the flow.
+   * - R3-1
+     - The tree stage takes the macros' clock pins off before the tree is
+       built and hangs each on the register tree through a new buffer. Behind
+       a gate that bypasses the gate, or leaves its output undriven.
+     - high
+     - The tree stage takes off the gate's clock pin instead, and hangs the
+       gate where the buffer stood, as ``ICGx4`` in SLVT at the macro pin
+       (``flow/cts.tcl``); ``doc/physical.rst`` says so.
+     - Release 1.2 run rel-14: ``scripts/check_clock.tcl`` at SS, TT and FF
+       (every register and macro clock pin reached from the port), sign-off
+       ``clocks``.
+   * - R3-2
+     - A gate in front of each macro clock pin moves the pin's arrival,
+       which bears on skew, on hold at the macro data pins (50 ps of hold in
+       the views) and on setup from the macro outputs.
+     - medium
+     - The gate stands where the macro's clock buffer stood, driven from the
+       same net, and the flow's hold repair sees the macro pins.
+     - Run rel-14: sign-off ``slack`` in both modes at every corner, skew by
+       ``scripts/check_clock.tcl``, hold buffers counted by the layout check.
+   * - R3-3
+     - The gates' enables (``ce``, ``ren``, ``wen``) and test enables are new
+       clock-gating checks; a miss gives a runt or lost edge on a macro clock.
+     - high
+     - None in the RTL; they are timed.
+     - Run rel-14: sign-off ``slack`` (gating checks) in ``func`` and
+       ``shift``.
+   * - R3-4
+     - ``scan_en`` gains paths to the eleven gates' ``SE`` pins, some far from
+       the scan port.
+     - low
+     - Sign-off holds ``scan_en`` by case analysis in each mode; the flow
+       leaves it free so that repair buffers its net.
+     - Run rel-14: sign-off ``sdc``, ``electrical`` and ``slack``.
+   * - R3-5
+     - An ``ICGx1`` that repair may not resize drives a macro clock pin of
+       25 fF, against the 60 ps clock pin slew limit at TT.
+     - medium
+     - The tree stage swaps each macro gate to ``ICGx4`` in SLVT.
+     - Run rel-14: sign-off ``clocks`` (clock pin slew).
+   * - R3-6
+     - The RTL must give a gate and its macro the same enable at every edge:
+       an enable from a latch or straight from an input would differ.
+     - medium
+     - Each gate takes the wrapper's own enable net, the one that also
+       drives the macro's enable pin; the enables come from registers of the
+       pixel domain (``valid``, ``read_half``, ``table_wen``, the line
+       buffer's word registers, the histogram's stage registers).
+     - All eleven bench runs pass on the gated RTL (tables, frames, resets and
+       short lines among them), and the mutant proof of survivor 19 shows a
+       read gate stuck open changes no output (``scripts/mutants/prove.py``).
+   * - R3-7
+     - With the register file's read and write clocks on two gates, a read
+       and a write of one address at the same edge would depend on the skew
+       between the gates in silicon.
+     - low
+     - None: the histogram forwards the word written at the same edge and
+       the edge before (``take_recent``, ``take_older`` in
+       ``rtl/fre_hist.sv``), so it does not use the macro's read of a word
+       being written. This was read in the RTL, not proved.
+     - Bench runs ``workload`` and ``extremes`` (repeated bins); no test
+       models skew between the two gates.
