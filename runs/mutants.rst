@@ -166,3 +166,26 @@ with exit status 1 (the break runs write to ``m<N>-break`` folders). 20 and
 difference needs a line of more than 2,560 beats or a sweep of about 150
 builder cycles, longer than the bounded part reaches, and the induction does
 not close.
+
+Mutant 19 (release 1.2)
+=======================
+
+With the macro clocks gated (commit ``d72be96``), the sign-off's mutant draw
+on the folded sources left a fifth survivor: ``rtl/fre_icg.sv:8``,
+``g_lane[1].u_hist.u_ram.u_icg_read.en`` stuck at 1 at pin ``ENA`` of the
+register file's read clock gate. The bars still pass (``make bench`` on that
+commit: ``mutants 2 of 2 items passed``), and the sign-off did not try the
+survivor for differences that no output uses, because the design is too
+large. A gate stuck open clocks the read port at every edge; the port loads
+its word only when ``ren_in`` is set, and ``ren_in`` is the gate's own
+enable, so the read word is the same at every step.
+
+``scripts/mutants/prove.py --only 19`` applies the mutation to the wrapper
+(both lanes), checks that the model's only register on ``rclk`` is the read
+word loaded on ``ren_in``, and writes a miter of the two read words, each on
+``clk`` with the load condition that the latch-based gate passes (its enable
+or ``scan_en``, as ``icg_model.sv`` states). The memory and write port are
+the same text in both copies and see the same inputs, so the word both copies
+read is a free input. ``sat -tempinduct`` proves the two words equal from a
+start of zeros (0.1 s). With ``--break 19`` (the enable stuck at 0, so the
+read port never loads) the proof fails, as it must.
