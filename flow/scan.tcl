@@ -388,6 +388,72 @@ proc scan_tail_pin {bterm} {
     }
 }
 
+# the sinks that a flop's output reaches through buffers and inverters, scan inputs aside
+proc scan_functional_sinks {inst} {
+    set count 0
+    set nets [list [[$inst findITerm QN] getNet]]
+    set seen {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [$net getName] in $seen} {
+            continue
+        }
+        lappend seen [$net getName]
+        incr count [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[scan_is_repeater $load]} {
+                lappend nets [scan_output_net $load]
+            } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# A flop drives its successor's scan input and those of the successor's clones. The registers that the
+# specification bounds to 24 sinks (the predictors' and those feeding them, flow/clone.tcl) are cloned
+# down to that bound with their own successor in mind, so a flop with clones follows only a flop that
+# has room for the clones' scan inputs; otherwise it moves on behind the next flop that has.
+proc scan_fanout_order {order clones_of limit} {
+    set block [ord::get_db_block]
+    set moved 0
+    set index 1
+    set guard 0
+    while {$index < [llength $order] && $guard < 100000} {
+        incr guard
+        set name [lindex $order $index]
+        set extra [expr {[dict exists $clones_of $name] ? [llength [dict get $clones_of $name]] : 0}]
+        set before [lindex $order [expr {$index - 1}]]
+        if {!$extra || [scan_functional_sinks [$block findInst $before]] + 1 + $extra <= $limit} {
+            incr index
+            continue
+        }
+        set target -1
+        for {set other [expr {$index + 1}]} {$other < [llength $order] && $other <= $index + 64} {incr other} {
+            set candidate [lindex $order $other]
+            if {[dict exists $clones_of $candidate]} {
+                continue
+            }
+            if {[scan_functional_sinks [$block findInst $candidate]] + 1 + $extra <= $limit} {
+                set target $other
+                break
+            }
+        }
+        if {$target < 0} {
+            error "scan order: no flop within 64 places has room for the scan inputs of $name and its clones"
+        }
+        set order [linsert [lreplace $order $index $index] $target $name]
+        incr moved
+    }
+    return [list $order $moved]
+}
+
 proc scan_order_by_tree {order_file} {
     set block [ord::get_db_block]
 
@@ -452,7 +518,10 @@ proc scan_order_by_tree {order_file} {
     set chain 0
     set hops_same 0
     set hops 0
+    set moved_for_fanout 0
     foreach order $chains {
+        lassign [scan_fanout_order $order $clones_of 24] order moved
+        incr moved_for_fanout $moved
         while {[lindex $order end] in $first_stages} {
             set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
         }
@@ -520,5 +589,5 @@ proc scan_order_by_tree {order_file} {
     set out [open $order_file w]
     puts $out [join $lines "\n"]
     close $out
-    puts "scan order: $hops_same of $hops hops stay on one clock net, $swept unloaded buffers removed, order in $order_file"
+    puts "scan order: $hops_same of $hops hops stay on one clock net, $moved_for_fanout flops with clones moved for their predecessor's fanout, $swept unloaded buffers removed, order in $order_file"
 }
