@@ -3,8 +3,8 @@ Power record
 ==============
 
 Where the power of the odd-line window goes, before release 1.2 changes
-anything, and what the 1.2 changes were given from it. The 1.2 figures
-follow in the section *Release 1.2 against 1.1* once its run has signed off.
+anything, what the 1.2 changes were given from it, and what they gained in
+run rel-16 (section *Release 1.2 against 1.0.1*).
 Every figure here rests on the fakeram views' power and on the per-macro
 power that the locked limits add, so all of them are estimates.
 
@@ -72,8 +72,16 @@ By group
   for each of the eleven macro clock pins at 1.0625 GHz.
 - The clock tree's own cells take 7.53 mW. Their switching power holds the
   clock pin load of the registers they drive; the registers' own clock pin
-  energy is in the register group's internal power, which was not separated
-  from their data power here.
+  energy is in the register group's internal power. An OpenSTA session on
+  the same database, the sign-off's TT parasitics and ``func.sdc``, with
+  every data pin's activity set to 0 and the clocks running
+  (``set_power_activity -global -activity 0.0 -duty 0.0``), gave the
+  registers 7.99 mW of internal power, all of it clock pin energy, with
+  every gate taken as open. Weighted by the gates' output toggles in the
+  window (below) and with the ``reg_clk`` registers at their own rate, that
+  is 5.1 mW of the registers' 9.87 mW, an estimate that takes each flop's
+  clock pin energy as the mean. The clock network, register clock pins
+  included, is then about 12.6 mW, 16% of the figure.
 - The standard cells leak 0.076 mW in all at TT. The macros' leakage is
   1.16 mW.
 - The 3,351 hold buffers take 0.65 mW, and 244 um2 of the 8,390 um2 of cells.
@@ -213,3 +221,89 @@ before the first full layout run of the folded sources.
 - **Clock tree**: 7.53 mW, 9.4% of the figure. No change beyond the gates'
   placement; the tree's buffer choice and clusters stay those of 1.0.1.
 - **Register clock gating**: no case (above).
+
+Release 1.2 against 1.0.1
+=========================
+
+Run rel-16 (``make -k signoff SIGNOFF_ARGS=--record`` from a clean clone of
+``30356a5``, ``runs/release_1_2.rst``) gave ``power_mw=65.89`` in the same
+window, against 80.31 for 1.0.1 and 80.24 for 1.1. The same two scripts on
+its sign-off folder, in mW::
+
+   group        1.0.1 cells   1.0.1 total    1.2 cells   1.2 total   change
+   clock                675         7.529          626       7.311   -0.218
+   register            8167         9.869         8165       9.887   +0.018
+   logic              46142        12.004        46354      12.044   +0.040
+   hold                3351         0.650          847       0.099   -0.551
+   macro                  9        32.659            9      18.949  -13.710
+   all (instance table)            62.710                    48.290  -14.420
+   per-macro power of the limits   17.600                    17.600
+   sign-off figure                 80.310                    65.890  -14.420
+
+Internal power fell from 50.93 to 36.71 mW, switching power from 10.54 to
+10.34 mW; leakage stayed at 1.23 mW. By unit, the line buffer fell from 9.47
+to 1.47 mW and each reshape unit from 6.19 to 3.34 mW; the histograms, whose
+ports are used in every cycle of the window, stayed at 6.26 mW each.
+
+What each change gained:
+
+- Macro clock gating: 13.71 mW, against 13.7 estimated. The gates' own
+  enables in the window, from the sign-off's activity: line-buffer banks 0, 1
+  and 2 at 0.203, 0 and 0, the idle table halves at 0, the histogram ports
+  and the table halves in use at 1. The eleven gates are in the clock group.
+- Clock-aware scan order and hold delay cells: hold buffers from 3,351 to
+  847 and from 0.650 to 0.099 mW; their area from 244 to 86 um2.
+- The clock tree itself: 0.22 mW less with 49 fewer cells; the macro clock
+  buffers became the gates.
+
+Clock gates of 1.2: 19 gates, 3,855 of 8,165 flops (47.2%) behind the eight
+register gates, and the eleven macro pins behind their own::
+
+   clock gate                                   flops macro pins enable high gclk toggles/ns
+   g_lane[0].u_chroma_pred/u_icg.u_cell           532          0       1.000           2.125
+   g_lane[0].u_chroma_pred/u_icg_terms.u_cell      83          0       0.496           1.063
+   g_lane[0].u_hist/u_ram.u_icg_read.u_cell         0          1       1.000           2.125
+   g_lane[0].u_hist/u_ram.u_icg_write.u_cell        0          1       1.000           2.125
+   g_lane[0].u_reshape/u_half0.u_icg.u_cell         0          1       0.000           0.000
+   g_lane[0].u_reshape/u_half1.u_icg.u_cell         0          1       1.000           2.125
+   g_lane[1].u_chroma_pred/u_icg.u_cell           532          0       1.000           2.125
+   g_lane[1].u_chroma_pred/u_icg_terms.u_cell      83          0       0.504           1.063
+   g_lane[1].u_hist/u_ram.u_icg_read.u_cell         0          1       1.000           2.125
+   g_lane[1].u_hist/u_ram.u_icg_write.u_cell        0          1       1.000           2.125
+   g_lane[1].u_reshape/u_half0.u_icg.u_cell         0          1       0.000           0.000
+   g_lane[1].u_reshape/u_half1.u_icg.u_cell         0          1       1.000           2.125
+   u_cdf/u_icg.u_cell                            1445          0       0.000           0.000
+   u_linebuf/u_bank0.u_icg.u_cell                   0          1       0.203           0.432
+   u_linebuf/u_bank1.u_icg.u_cell                   0          1       0.000           0.000
+   u_linebuf/u_bank2.u_icg.u_cell                   0          1       0.000           0.000
+   u_linebuf/u_icg_pack.u_cell                    110          0       0.000           0.000
+   u_linebuf/u_icg_read.u_cell                    110          0       0.398           0.855
+   u_shadow/u_icg.u_cell                          960          0       0.000           0.000
+   flops behind a gate: 3855 of 8165 (47.2%)
+
+Goals: power 65.89 mW against at most 70 (the issue's bar 77.8) is met; cell
+area 8,242.4 um2 against at most 8,100 is not, and stands in
+``signoff/pending`` with its cause; hold buffers 847 against at most 900 are
+met (``scripts/check_layout.tcl``).
+
+Not checked: the register clock pin share was estimated for 1.0.1 only; the
+figures rest on one workload window and on the fakeram views.
+
+Hold census after
+=================
+
+``scripts/hold_census.tcl`` on rel-16's final database, as above::
+
+   hold buffers: 847 in 822 chains; classified 847, unclassified 0
+   worst hold path at FF on extracted wires: 5.2 ps, y_s[4][4] to y_s[5][4]
+   by kind of path, in detail                     buffers   share  chains
+     functional: to a macro data pin                  392   46.3%     368
+     functional: to D                                 294   34.7%     294
+     scan: shift, register to SI                       94   11.1%      94
+     input port: s_hdr_*                               63    7.4%      63
+     scan: scan_in* port to SI                          4    0.5%       3
+
+Against 1.0.1 (3,351): scan-hop buffers fell from 2,280 to 94, functional
+buffers to macro data pins from 543 to 392 and to ``D`` from 369 to 294
+(each delay cell giving what several ``BUFx2`` gave), and the input port
+buffers from 144 to 63.

@@ -286,3 +286,58 @@ fakeram Liberty, which has a typical view only, is an estimate.
      - 8,408
      - 52.1%
      - ``eco_narrow_range.rst``, ``repeat.rst``
+   * - rel-13
+     - ``c74e25b`` (1.1)
+     - ``make eco`` from a clean clone: the 1.0.1 base to its final database, equal to route-8 in ``final.odb``, DEF, netlist and SPEF; the ECO's detailed route killed for memory beside trial-12a. Its base carries the power record
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 8,390 (base)
+     - 52.0%
+     - ``power.rst``
+   * - trial-12a
+     - ``53e4862`` (folded sources, scan chains stitched along the tree, hold delay cells; no macro gates)
+     - detailed route (0 violations, 30 min); its post-route repair stopped to free memory for rel-14
+     - +9.9 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 0
+     - 8,228 (global route)
+     - 
+     - ``release_1_2.rst``
+   * - rel-14
+     - ``d72be96`` (1.2, macro clocks gated)
+     - one ``make -k signoff SIGNOFF_ARGS=--record`` from a clean clone: SIGNOFF FAIL (``gatesim``, ``rtl``; area goal open); predictor fanout failed (26 sinks)
+     - +19.2 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0
+     - 8,243
+     - 51.5%
+     - ``release_1_2.rst``
+   * - rel-15
+     - ``d72be96``
+     - second clean build of rel-14's commit, stopped at detailed route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - rel-16
+     - ``30356a5`` (1.2)
+     - one ``make -k signoff SIGNOFF_ARGS=--record`` from a clean clone: SIGNOFF FAIL (``gatesim``, ``rtl``; area goal open, all three in ``signoff/pending``), record renewed, every own check passed
+     - +20.7 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 8,242
+     - 51.5%
+     - ``release_1_2.rst``, ``power.rst``
