@@ -301,7 +301,8 @@ of commit ``30356a5`` with one ``make -k signoff SIGNOFF_ARGS=--record`` on 8
 threads (``runs/release_1_2.rst``), and ``runs/digests-1.2.txt`` holds its
 final views' digests.
 
-Release 1.2 is **not signed off**. The sign-off run ended in SIGNOFF FAIL:
+Release 1.2 is **not signed off**. The sign-off run ended in SIGNOFF FAIL, and
+the same run with the pending list in SIGNOFF OPEN:
 ``gatesim`` (one random start of one run on the synthesized netlist) and
 ``rtl`` (a register-matching failure from the cloning stage on, listed as a
 ``tool:`` row) failed, and the cell area goal is open; the three rows are in

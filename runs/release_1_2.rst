@@ -195,3 +195,27 @@ GDS.
   SPEF digests, and ``scripts/build_digest.py --check`` on its own build gave
   5 of 5.
 
+
+The sign-off again, with the pending list
+==========================================
+
+``signoff run signoff/jorhat_fre.toml --out build/signoff/open16`` in rel-16's
+clone, with ``signoff/pending`` of commit ``784aa5a`` copied in (the three
+rows for ``goals:cell_area_um2``, ``gatesim:synth/test=late_clock`` and
+``rtl``), on rel-16's build: SIGNOFF OPEN, 27 checks passed, ``gatesim``,
+``rtl`` and ``goals`` open, ``frozen``, ``antenna``, ``rebuilt`` and
+``levels`` not applicable, ``record`` 20 of 20 against the ``runs/signoff.csv``
+that rel-16 renewed.
+
+Rel-17
+======
+
+A second ``make gds`` from a clean clone of ``30356a5``, on 8 threads, started
+beside rel-16's own checks and CI, one detailed route at a time. Its stage
+files equal rel-16's byte for byte (``sha256sum``)::
+
+   synth.v floorplan.odb pdn.odb place.odb clone.odb cts_tree.odb cts.odb grt.odb scan_order.txt
+
+Its detailed route, post-route repair, final database and GDS had not ended
+when this record was written, so ``runs/digests-1.2.txt`` has not yet been
+checked against a second build.
