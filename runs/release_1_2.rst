@@ -211,11 +211,15 @@ Rel-17
 ======
 
 A second ``make gds`` from a clean clone of ``30356a5``, on 8 threads, started
-beside rel-16's own checks and CI, one detailed route at a time. Its stage
-files equal rel-16's byte for byte (``sha256sum``)::
+beside rel-16's own checks and CI with one detailed route at a time; 50
+minutes, 23.9 GB at the peak. Every stage file equals rel-16's byte for byte
+(``sha256sum``)::
 
-   synth.v floorplan.odb pdn.odb place.odb clone.odb cts_tree.odb cts.odb grt.odb scan_order.txt
+   synth.v floorplan.odb pdn.odb place.odb clone.odb cts_tree.odb cts.odb
+   grt.odb route.odb eco.odb scan_order.txt
 
-Its detailed route, post-route repair, final database and GDS had not ended
-when this record was written, so ``runs/digests-1.2.txt`` has not yet been
-checked against a second build.
+and in the rel-17 clone ``python3 scripts/build_digest.py --check
+runs/digests-1.2.txt`` printed ``5 of 5 files equal the committed digests``
+(final database, DEF, netlist, GDS and SPEF, the last two without their
+dates). The post-route repair of both found nothing to repair, so
+``eco.odb`` equals ``route.odb``.

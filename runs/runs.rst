@@ -341,3 +341,14 @@ fakeram Liberty, which has a typical view only, is an estimate.
      - 8,242
      - 51.5%
      - ``release_1_2.rst``, ``power.rst``
+   * - rel-17
+     - ``30356a5`` (1.2)
+     - second ``make gds`` from a clean clone: every stage database, the scan order and the final views equal rel-16's (``digests-1.2.txt`` 5 of 5)
+     - +20.7 (as rel-16)
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 8,242
+     - 51.5%
+     - ``release_1_2.rst``

@@ -54,10 +54,11 @@ commits as `doc/release.rst` says.
   three rows of `signoff/pending` (commit `784aa5a`), printed **SIGNOFF
   OPEN**: 27 passed, `gatesim`, `rtl` and `goals` open, `record` 20 of 20
   against the renewed record.
-- Rel-17, a second clean build of `30356a5`, equals rel-16 byte for byte in
-  every stage database from `synth.v` to `grt.odb` and in the scan order
-  file; the stages after it had not ended when these records were written
-  (`runs/release_1_2.rst`).
+- Rel-17, a second clean build of `30356a5` (`make gds`, 50 minutes),
+  equals rel-16 byte for byte in every stage database from `synth.v` to
+  `final.odb`, in the scan order file, and in its final DEF, netlist, GDS and
+  SPEF but for their dates: `scripts/build_digest.py --check
+  runs/digests-1.2.txt` gave 5 of 5 (`runs/release_1_2.rst`).
 - CI (`.ci/run`) on a clean clone of `784aa5a` under `env -i` with an empty
   HOME: exit 0 in 16.4 minutes.
 
