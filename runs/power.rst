@@ -281,7 +281,7 @@ register gates, and the eleven macro pins behind their own::
    u_shadow/u_icg.u_cell                          960          0       0.000           0.000
    flops behind a gate: 3855 of 8165 (47.2%)
 
-Goals: power 65.89 mW against at most 70 (the issue's bar 77.8) is met; cell
+Goals: power 65.89 mW against at most 70 is met; cell
 area 8,242.4 um2 against at most 8,100 is not, and stands in
 ``signoff/pending`` with its cause; hold buffers 847 against at most 900 are
 met (``scripts/check_layout.tcl``).

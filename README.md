@@ -71,9 +71,9 @@ commits as `doc/release.rst` says.
 | Coverage, mutants | 90%; 85% and 70% of mutants | 100% with three written exclusions; bars passed, five survivors, each with a proof (`scripts/mutants/prove.py`) | 100%; 27 of 30 and 19 of 20 |
 | Clock insertion, every register and macro clock pin | at most 350 ps | `pix_clk` 280.5 ps SS, 220.9 TT, 192.8 FF; `reg_clk` 154.1 ps SS | 284.1, 229.7, 205.0; 154.6 |
 | Clock skew, same pins | within 80 ps | `pix_clk` 64.9 ps SS, 56.0 TT, 53.2 FF; `reg_clk` 13.2 ps SS (`scripts/check_clock.tcl`) | 48.1, 53.1, 60.0; 14.5 |
-| Power in the odd-line window, TT | goal at most 70 mW (77.8 asked) | 65.89 mW (sign-off `power`, estimate) | 80.24 mW |
+| Power in the odd-line window, TT | goal at most 70 mW | 65.89 mW (sign-off `power`, estimate) | 80.24 mW |
 | Cell area | goal at most 8,100 um2 | 8,242.4 um2 (open, `signoff/pending`) | 8,408 um2 |
-| Hold buffers | goal at most 900 (1,000 asked) | 847, 86.2 um2 (839 `HB4xp67`, 8 `BUFx2`) | 3,353 `BUFx2` |
+| Hold buffers | goal at most 900 | 847, 86.2 um2 (839 `HB4xp67`, 8 `BUFx2`) | 3,353 `BUFx2` |
 | Utilization | 54% | 51.5% | 52.1% |
 | Outline | 3:2, die at most 28,367 um2 | 205.20 x 138.24 um, 28,367 um2 | the same |
 | Static IR drop per rail | within 3% | 2.46% VDD (sign-off `ir`, estimate) | 2.64% |
