@@ -64,12 +64,13 @@ set_max_delay $shift_period -ignore_clock_latency -from [concat $pix_inputs $reg
 # functional outputs are not observed during shift and budgeted in func: a shift cycle bounds them
 set_max_delay $shift_period -ignore_clock_latency -to [concat $pix_outputs $reg_outputs]
 
-# the reset pins are asynchronous and each enters a two-flop synchronizer. the zero input
-# delays only make them start points for the bounds below.
+# the reset pins are asynchronous and each enters a two-flop synchronizer; pix_rst_n enters a
+# second one in the register domain, which holds off the commit acknowledge until the pixel
+# reset has been released. the zero input delays only make them start points for the bounds below.
 set_input_delay 0 -clock pix_clk [get_ports pix_rst_n]
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 
-# asynchronous reset: a shift cycle bounds its way into the synchronizer
+# asynchronous reset: a shift cycle bounds its way into the synchronizers of both domains
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports pix_rst_n]
 # asynchronous reset: no hold relation to the pixel clock
 set_false_path -hold -from [get_ports pix_rst_n]

@@ -12,8 +12,9 @@ R3-7 come from a reading of the macro clock gating of release 1.2 (commit
 ``d72be96``) by a reviewer who had no part in the change and saw only the
 specification, the change and the two macro models; the reviewer worked the
 enable timing, shift mode, a reset alone and mode changes mid-frame through
-the RTL by reasoning, without simulation. A run marked planned does not exist
-yet.
+the RTL by reasoning, without simulation. Finding R4-1 comes from a failing
+gate-level run of release 1.2 (run rel-16), traced on the synthesized netlist.
+A run marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +265,28 @@ yet.
        being written. This was read in the RTL, not proved.
      - Bench runs ``workload`` and ``extremes`` (repeated bins); no test
        models skew between the two gates.
+   * - R4-1
+     - A second case of DR-2. The pixel clock starts after the first commit
+       with ``pix_rst_n`` low. Every pixel-domain flop, the reset synchronizer
+       included, powers up undefined, and the reset acts only once it has
+       crossed the synchronizer, two ``pix_clk`` edges later. From a power-up
+       state with the synchronizer released, the synchronized request high,
+       the acknowledge low and the start-up done, the first edge copies and
+       raises the acknowledge for one cycle. The register side samples it,
+       ends the handshake, and the reset then sets ``PIX_DEFAULTS``: ``BUSY``
+       reads 0 with the pixel domain on its defaults. Sign-off's gate-level
+       run ``late_clock`` from random start 2 on rel-16's synthesized netlist
+       read ``STATUS`` 0x02 for 0x00 at pixel cycle 400; the same bench on
+       that netlist failed from 6 of 300 random starts.
+     - high
+     - The register domain synchronizes ``pix_rst_n`` itself
+       (``u_regs.u_pix_rst``, a ``fre_rst_sync``) and takes the acknowledge
+       only one cycle after that synchronizer shows the release
+       (``pix_up`` in ``rtl/fre_regs.sv``). The spurious acknowledge can only
+       come while ``pix_rst_n`` is low; a real one comes after the start-up
+       sequence, 256 or more ``pix_clk`` cycles after the release. The
+       specification and the crossing list say so.
+     - Bench run ``late_clock`` on the synthesized netlist of the change from
+       300 random starts: 300 passed (``runs/release_1_2.rst``); the
+       ``gatesim`` check of the release run. No RTL run of the bench has
+       reached that power-up state.

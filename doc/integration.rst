@@ -160,7 +160,10 @@ budget.
 
 The resets are asynchronous at the pins. The constraints bound the way from
 each reset pin to its synchronizer by one cycle of the domain's clock and set
-no hold relation on it.
+no hold relation on it. ``pix_rst_n`` enters two synchronizers, one in each
+domain: the register domain's holds off the commit acknowledge until it has
+seen the pixel reset released, so the pin must be low whenever ``pix_clk``
+starts, as the start-up order below requires.
 
 Latency
 =======

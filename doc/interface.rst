@@ -42,7 +42,7 @@ The enhancement layer is computed from the base layer as it is sent.
      - 1
      -
      - south, middle
-     - pixel-domain reset, active low
+     - pixel-domain reset, active low; synchronized in both domains
    * - ``reg_clk``
      - in
      - 1

@@ -420,7 +420,12 @@ Coefficients and commits
 Firmware writes staging registers on ``reg_clk`` and then writes ``COMMIT``,
 which is acknowledged at once. The commit is a four-phase request and
 acknowledge between the domains. The register side raises its request only
-after it has seen the synchronized acknowledge low. The pixel domain copies
+after it has seen the synchronized acknowledge low, and it takes the
+acknowledge only once it has seen ``pix_rst_n`` high for three ``reg_clk``
+cycles, through a synchronizer of its own and one more register. Until
+``pix_clk`` has run two edges with ``pix_rst_n`` low, the pixel domain acts on
+its power-up state, which may raise the acknowledge for a cycle or two; the
+acknowledge of a real copy comes after the start-up sequence. The pixel domain copies
 every staging register into its shadow register in one cycle, at the first
 cycle in which the synchronized request is high, the start-up sequence is
 done, no frame is in progress and the pipeline is empty (19 cycles or more

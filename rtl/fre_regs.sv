@@ -4,6 +4,7 @@ module fre_regs #(
 ) (
     input  logic          clk,
     input  logic          rst,
+    input  logic          pix_rst_n,
 
     input  logic          reg_req,
     input  logic          reg_we,
@@ -63,6 +64,29 @@ module fre_regs #(
         .d   ({frame_dropped, swap_skipped, pix_defaults, commit_ack}),
         .q   ({frame_dropped_sync, swap_skipped_sync, pix_defaults_sync, ack_sync})
     );
+
+    // The pixel reset input as this domain sees it. Every pixel-domain flop, the reset
+    // synchronizer included, has a synchronous reset or none, so until pix_clk has run two edges
+    // with pix_rst_n low the pixel domain acts on its power-up state, and may raise the
+    // acknowledge for a cycle or two. The acknowledge is therefore taken only once pix_rst_n has
+    // been seen high through this synchronizer and one more cycle. A real acknowledge comes
+    // after the start-up sequence, at least 256 pix_clk cycles after the release.
+    logic pix_rst_seen;
+    logic pix_up;
+
+    fre_rst_sync u_pix_rst (
+        .clk      (clk),
+        .rst_n_in (pix_rst_n),
+        .rst      (pix_rst_seen)
+    );
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pix_up <= 1'b0;
+        end else begin
+            pix_up <= !pix_rst_seen;
+        end
+    end
 
     // staging registers
     logic [12:0] frame_height;
@@ -218,7 +242,7 @@ module fre_regs #(
                     end
                 end
                 COMMIT_REQUEST: begin
-                    if (ack_sync) begin
+                    if (ack_sync && pix_up) begin
                         commit_state <= COMMIT_RELEASE;
                         commit_req <= 1'b0;
                     end

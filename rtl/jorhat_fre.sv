@@ -105,6 +105,7 @@ module jorhat_fre #(
     ) u_regs (
         .clk                (reg_clk),
         .rst                (reg_rst),
+        .pix_rst_n          (pix_rst_n),
         .reg_req            (reg_req),
         .reg_we             (reg_we),
         .reg_addr           (reg_addr),

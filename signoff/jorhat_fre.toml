@@ -95,9 +95,9 @@ reason = "staged coefficients are held in the register domain from the commit re
 [[crossing]]
 scheme = "reset"
 from = ["pix_rst_n"]
-to = ["u_pix_rst.meta"]
+to = ["u_pix_rst.meta", "u_regs.u_pix_rst.meta"]
 modes = ["func"]
-reason = "asynchronous pixel-domain reset input, asserted asynchronously and released through its own synchroniser"
+reason = "asynchronous pixel-domain reset input, asserted asynchronously and released through its own synchroniser; a second synchroniser in the register domain holds off the commit acknowledge until the register side has seen the release"
 
 [[crossing]]
 scheme = "reset"
