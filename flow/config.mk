@@ -7,8 +7,11 @@ export THREADS = 8
 # synthesis
 export LANES = 2
 # delay target of the logic mapping (ps). a stage has about 750 ps of logic at the slow corner
-# after clock-to-output, setup, uncertainty and OCV, and 100 ps are left for wires.
-export ABC_DELAY = 650
+# after clock-to-output, setup, uncertainty and OCV. with the kit's small cells allowed
+# (flow/synth.tcl), whose delay grows faster with the wire load than ABC estimates, 150 ps are
+# left for wires: at 650 the trial ended global route at +9.5 ps and 7,354 um2, at 600 at
+# +10.1 ps and 7,338 um2.
+export ABC_DELAY = 600
 
 # floorplan
 # utilization in percent, standard cells with taps and macros over the core

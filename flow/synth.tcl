@@ -63,7 +63,15 @@ set abc_args [list -D $::env(ABC_DELAY) -constr $constraints]
 foreach lib $logic_libs {
     lappend abc_args -liberty $lib
 }
-foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* *DFF* SDF* ICG* DHL* DLL*} {
+# The kit's small cells (xp5, xp67, xp75 and x1p5) are allowed: the platform bars every *xp* cell,
+# and without them the logic took XNOR2x2 (0.160 um2) where XNOR2xp5 (0.087 um2) serves, a quarter of
+# the logic area of rel-16. Trials on the 1.2 sources at 8 threads, against rel-16's 8,242 um2 and
+# +10.2 ps at global route: every small cell allowed gave 7,387 um2 at global route with setup
+# 3.7 ps short of the 10 ps margin, its worst paths chains of xp33 cells that have no stronger twin
+# (that trial routed with no violation); with xp33, xp25 and xp2 still barred, 7,354 um2 and
+# +9.5 ps; the same with ABC_DELAY at 600 (flow/config.mk), 7,338 um2 and +10.1 ps. The flow's
+# repair keeps every *xp* cell barred, so that it sizes and buffers with the ordinary cells.
+foreach pattern {*xp33_ASAP7* *xp25_ASAP7* *xp2_ASAP7* HB* *DFF* SDF* ICG* DHL* DLL*} {
     lappend abc_args -dont_use $pattern
 }
 abc {*}$abc_args

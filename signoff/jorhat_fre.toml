@@ -32,8 +32,10 @@ max = 70.0
 
 # cell area: 1.1 holds 3,353 BUFx2 hold buffers (244 um2). The tree stage and global route of the
 # 1.2 flow on the 1.0 sources held 729 HB4xp67 and BUFx2 (74 um2) and 8,228 um2 of cells in all, so
-# the two hold changes give 165 um2 and the rest of the 308 um2 that 8,100 asks for has no change
-# behind it yet (signoff/pending).
+# the two hold changes give 165 um2 and the rest of the 308 um2 that 8,100 asks for had no change
+# behind it when the goal was set. Rel-16 ended at 8,242 um2, and a downsizing trial gave 0.1%.
+# The third change maps the logic with the kit's small cells (flow/synth.tcl), which its trial put
+# at 7,338 um2 at global route, the logic alone from 4,669 to 3,857 um2.
 [[goal]]
 figure = "cell_area_um2"
 max = 8100
