@@ -341,8 +341,10 @@ Timing budgets
 A stage has 941 ps. Taking away 28 ps of setup uncertainty, about 65 ps of
 clock-to-output and 25 ps of setup of the scan flop at SS, and 5% OCV on the
 data path and on the clock paths that launch and capture do not share, leaves
-about 750 ps of logic. Synthesis maps the logic for 650 ps (``ABC_DELAY``),
-which keeps 100 ps for wires and the buffers that repair adds.
+about 750 ps of logic. Synthesis maps the logic for 600 ps (``ABC_DELAY``),
+which keeps 150 ps for wires and the buffers that repair adds; the kit's
+small cells, which synthesis uses since release 1.2, lose more to wire load
+than ABC's estimate (``doc/synthesis.rst``, *Small cells*).
 
 .. list-table::
    :header-rows: 1

@@ -26,10 +26,14 @@ Mapping
    * - Arithmetic
      - Generic gates. No adder cells (``FAx1``, ``HAxp5``) are mapped.
    * - Logic
-     - ABC, mapped for a delay of 650 ps (``ABC_DELAY`` in ``flow/config.mk``)
-       with LVT and RVT cells of the SS corner. A stage has about 750 ps of
-       logic after clock-to-output, setup, uncertainty and OCV, and 100 ps
-       are left for wires.
+     - ABC, mapped for a delay of 600 ps (``ABC_DELAY`` in ``flow/config.mk``)
+       with LVT and RVT cells of the SS corner, the kit's small cells
+       (``xp5``, ``xp67``, ``xp75``, ``x1p5``) among them and ``xp33``,
+       ``xp25`` and ``xp2`` barred. A stage has about 750 ps of logic after
+       clock-to-output, setup, uncertainty and OCV, and 150 ps are left for
+       wires, since the small cells slow down more with the wire load than
+       ABC's estimate. Releases up to 1.2's rel-16 barred every small cell
+       and mapped for 650 ps (*Small cells* below).
    * - Flops
      - ``DFFHQNx1`` LVT. ``DFFHQx4`` is not used because it has no scan twin.
        Register names follow the RTL (``rename -wire`` before mapping) so that
@@ -199,6 +203,52 @@ fixes, so it did not move.
 
 The first two rows used simple stand-ins for the luma predictor and the
 residual quantizer, which were not written yet.
+
+Small cells
+===========
+
+The platform bars every ``*xp*`` and ``*x1p*`` cell, and so did synthesis up
+to run rel-16. Its logic then held 4,669 um2 of 8,242 um2 of placed cells,
+and a quarter of the logic was ``XNOR2x2`` (0.160 um2 each), where the kit's
+``XNOR2xp5`` (0.087 um2) has the same function. Release 1.2 maps the logic
+with the small cells as well, which was the third attempt at the 8,100 um2
+cell area goal. Trials on the 1.2 sources of commit ``a71b7a8`` (before the
+acknowledge fix of design review R4-1, three flops fewer), each from
+synthesis to global route on 8 threads (setup on the global-route estimate, where the flow's
+repair aims at +10 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic mapping
+     - Synthesized standard cells (um²)
+     - Setup at the tree stage / global route (ps)
+     - Cell area at global route (um²)
+   * - every small cell barred, 650 ps (rel-16)
+     - 7,211
+     - +10.8 / +10.2
+     - 8,242
+   * - every small cell allowed, 650 ps
+     - 6,270
+     - -5.9 / -3.7
+     - 7,387
+   * - ``xp33``, ``xp25``, ``xp2`` barred, 650 ps
+     - 6,371
+     - +11.4 / +9.5
+     - 7,354
+   * - ``xp33``, ``xp25``, ``xp2`` barred, 600 ps (the flow)
+     - 6,377
+     - +12.2 / +10.1
+     - 7,338
+
+With every small cell allowed the worst paths were chains of ``xp33`` cells
+(``O2A1O1Ixp33``, ``NAND2xp33``, ``OAI21xp33``) with slews up to 246 ps,
+which repair cannot size up because those functions have no stronger cell
+outside the barred set. That trial was routed to check the small cells' pin
+access: 0 violations after the sixth detailed-routing iteration, in 29
+minutes. The flow's repair keeps every small cell barred, so that it sizes and
+buffers with the ordinary cells; the hold delay cells stay freed for hold
+repair alone.
 
 Timing of the netlist
 =====================

@@ -223,3 +223,38 @@ runs/digests-1.2.txt`` printed ``5 of 5 files equal the committed digests``
 (final database, DEF, netlist, GDS and SPEF, the last two without their
 dates). The post-route repair of both found nothing to repair, so
 ``eco.odb`` equals ``route.odb``.
+
+The ``gatesim`` miss traced
+===========================
+
+A copy of the ``gatesim`` bench that sign-off built for rel-16's synthesized
+netlist, with a ``$display`` on each change of 21 flops of the reset
+synchronizers, the commit handshake and the start-up sequence (a scratch
+build, not in the repository), repeated the ``late_clock`` run from random
+start 2 (the command of its ``run.test=late_clock.seed2.log.cmd``). The
+power-up state drawn for the pixel domain had ``u_pix_rst.rst_n_sync`` at 1
+(the reset released), ``u_shadow.req_sync`` at 1, ``commit_ack`` at 0 and
+``u_cdf.ready`` at 1. The register side wrote ``COMMIT`` at 937 ns and raised
+its request at 941 ns, with ``pix_clk`` still stopped. At the first
+``pix_clk`` edge (1,200 ns), before ``pix_rst_n``, which was low, had
+crossed the synchronizer, the shadow copy ran on that state:
+``pix_defaults`` fell and ``commit_ack`` rose for one cycle. The next edge
+applied the reset (``PIX_DEFAULTS`` set again, ``commit_ack`` cleared), but
+the register side had sampled the pulse (``ack_sync`` high at 1,205 ns),
+dropped its request and returned to idle at 1,213 ns. The start-up sequence
+ended at 1,452 ns with no request left, so ``STATUS`` read 0x02 at op 60.
+
+The gates only changed which state ``seed2`` draws. Repeating the same bench
+binary from random starts 1 to 300: rel-16's synthesized netlist failed
+``late_clock`` from 6 (2, 49, 123, 207, 224, 263), and passed ``pix_reset``,
+``reg_reset`` and ``regs`` from 200 of 200 each. The fix (design review R4-1,
+commit ``5745b12``) lets the register side take the acknowledge only once it
+has seen ``pix_rst_n`` released through a synchronizer of its own and one
+more register. The bench that sign-off built for that commit's synthesized
+netlist (``signoff run ... --only gatesim,crossings`` on a scratch build of
+its synthesis; the final-netlist half and ``crossings`` stopped there for want
+of a final database) passed its 11 synthesized-netlist runs, and from random
+starts 1 to 2,000 of ``late_clock`` it failed none; ``pix_reset``,
+``reg_reset`` and ``regs`` passed from 200 of 200 each, and the seven other
+runs from 30 of 30 each. The RTL bench,
+coverage and mutants passed on it with the same five survivors.
