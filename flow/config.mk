@@ -71,3 +71,10 @@ export ECO_HOLD_MARGIN = 6
 # post-route repair added 6 to 10 in earlier runs, and the macros' clock gates stand where the macro
 # clock buffers stood. 900 leaves 170 for the gates' latency at the macro data pins.
 export HOLD_BUFFERS_MAX = 900
+
+# utilization more than 6 points below FP_UTILIZATION is waived in the layout check (1) or fails it
+# (0). The outline is release 1.0's, frozen, and the specification bounds the die at 28,367 um2; the
+# small-cell mapping of 1.2 (flow/synth.tcl) took the cells from 8,242 um2 (rel-16) to 7,339 um2
+# (rel-18), which leaves 46.8% on the placed database and 48.1% on the routed one, where rel-16 had
+# 51.5%. A die sized again for 54% needs a new floorplan and bump map, and is open.
+export UTILIZATION_WAIVED = 1

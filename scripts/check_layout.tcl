@@ -1,5 +1,6 @@
 set passed 0
 set failed 0
+set waivers 0
 
 # An item body calls flaw for each shortfall and returns the detail of a pass. A Tcl error inside
 # the body fails the item, so a setting or object that can't be read never passes.
@@ -7,12 +8,22 @@ proc flaw {text} {
     lappend ::flaws $text
 }
 
+# a waived shortfall is printed as WAIVED with its reason and fails nothing; only an item that
+# calls waive has one, and only for the shortfall that it names
+proc waive {text} {
+    lappend ::waived $text
+}
+
 proc item {name body} {
     set ::flaws {}
+    set ::waived {}
     if {[catch {uplevel #0 $body} detail]} {
         lappend ::flaws $detail
     }
-    if {[llength $::flaws]} {
+    if {[llength $::waived] && ![llength $::flaws]} {
+        puts "WAIVED $name [join $::waived {, }]"
+        incr ::waivers
+    } elseif {[llength $::flaws]} {
         set shown [lrange $::flaws 0 5]
         if {[llength $::flaws] > 6} {
             lappend shown "and [expr {[llength $::flaws] - 6}] more"
@@ -26,7 +37,7 @@ proc item {name body} {
 }
 
 proc finish {} {
-    puts "$::passed passed, $::failed failed"
+    puts "$::passed passed, $::failed failed[expr {$::waivers ? ", $::waivers waived" : ""}]"
     exit [expr {$::failed > 0}]
 }
 
@@ -98,7 +109,13 @@ item utilization {
     if {$percent > $target} {
         flaw [format "%.1f%% is above the target of %s%%" $percent $target]
     } elseif {$percent < $target - 6} {
-        flaw [format "%.1f%% is more than 6 points below the target of %s%%" $percent $target]
+        set text [format "%.1f%% is more than 6 points below the target of %s%%" $percent $target]
+        if {[setting UTILIZATION_WAIVED] == 1} {
+            waive "$text; waived by UTILIZATION_WAIVED in flow/config.mk: the outline is the frozen\
+                one of release 1.0, and 1.2's smaller cells leave it too large"
+        } else {
+            flaw $text
+        }
     }
     format "%.1f%% of the core, target %s%%" $percent $target
 }
