@@ -287,6 +287,7 @@ A run marked planned does not exist yet.
        sequence, 256 or more ``pix_clk`` cycles after the release. The
        specification and the crossing list say so.
      - Bench run ``late_clock`` on the synthesized netlist of the change from
-       300 random starts: 300 passed (``runs/release_1_2.rst``); the
-       ``gatesim`` check of the release run. No RTL run of the bench has
+       random starts 1 to 2,000: all passed (``runs/release_1_2.rst``);
+       sign-off ``gatesim`` of runs rel-18 and rel-20, 22 of 22, and
+       ``crossings`` with the new synchronizer. No RTL run of the bench has
        reached that power-up state.

@@ -33,15 +33,17 @@ names as 1.0.1's.
 From release 1.2 on, the narrow-range design is laid out in full from
 ``rtl/``, and its views are written into ``build/jorhat_fre/views/``. Release
 1.2 keeps the outline, pins, pin order and power grid of 1.0.1, and changes
-for the chip in three ways. Its mean clock arrivals at the registers, from
-the sign-off of run rel-16, are 225.6, 172.6 and 146.2 ps for ``pix_clk`` and
-136.5, 103.5 and 86.6 ps for ``reg_clk`` at SS, TT and FF, about 8 ps earlier
+for the chip in four ways. Its mean clock arrivals at the registers, from
+the sign-off of run rel-20, are 222.4, 169.8 and 143.4 ps for ``pix_clk`` and
+132.6, 100.6 and 84.0 ps for ``reg_clk`` at SS, TT and FF, about 12 ps earlier
 on ``pix_clk`` than 1.1's, so a chip balanced to 1.1 balances again. Its scan
-chains keep their ports, lengths and clocks, but their order follows the
-clock tree: the chip's test program takes the order from the view
-``jorhat_fre_scan.txt`` of the 1.2 views. Its power in the odd-line window is
-65.9 mW at TT and its drop 2.46% on ``VDD`` (estimates). Release 1.2 is not
-signed off (``doc/release.rst``), and 1.1 stays the hand-off until it is.
+chains keep their ports and clocks, but their order follows the clock tree,
+and the ``reg_clk`` chain holds 1,013 flops (three more: the register
+domain's synchronizer of ``pix_rst_n`` and the register behind it): the
+chip's test program takes the order from the view ``jorhat_fre_scan.txt`` of
+the 1.2 views. ``pix_rst_n`` must be low whenever ``pix_clk`` starts (below).
+Its power in the odd-line window is 62.71 mW at TT and its drop 2.46% on
+``VDD`` (estimates). Release 1.2 is signed off (``doc/release.rst``) and replaces 1.1 as the hand-off.
 
 Views
 =====

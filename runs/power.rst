@@ -307,3 +307,75 @@ Against 1.0.1 (3,351): scan-hop buffers fell from 2,280 to 94, functional
 buffers to macro data pins from 543 to 392 and to ``D`` from 369 to 294
 (each delay cell giving what several ``BUFx2`` gave), and the input port
 buffers from 144 to 63.
+
+Release 1.2, run rel-20
+=======================
+
+Run rel-20 (``make -k signoff SIGNOFF_ARGS=--record`` from a clean clone of
+``aed83e6``, ``runs/release_1_2.rst``) has the acknowledge fix of design
+review R4-1 and the logic mapped with the kit's small cells
+(``doc/synthesis.rst``, *Small cells*). Its sign-off gave ``power_mw=62.71``
+in the same window. The same two scripts on its sign-off folder, in mW,
+against rel-16::
+
+   group        rel-16 cells  rel-16 total  rel-20 cells  rel-20 total   change
+   clock                626        7.311          627         7.122   -0.189
+   register            8165        9.887         8172         9.908   +0.021
+   logic              46354       12.044        47202         9.061   -2.983
+   hold                 847        0.099          768         0.072   -0.027
+   macro                  9       18.949            9        18.943   -0.006
+   all (instance table)           48.290                     45.105   -3.185
+   per-macro power of the limits  17.600                     17.600
+   sign-off figure                65.890                     62.705   -3.185
+
+Internal power 33.90 mW, switching 9.96 mW, leakage 1.24 mW. The small
+cells took 2.98 mW off the logic, three quarters of it switching power
+(smaller input pins), with 848 more logic cells. By unit (rel-20)::
+
+   unit                         cells internal switching  leakage    total   clock   regs  logic   hold  macro
+   (clock tree)                   627    4.446     2.635    0.041    7.122    7.12   0.00   0.00   0.00   0.00
+   g_lane[1].u_hist              1209    6.060     0.069    0.130    6.259    0.00   0.34   0.07   0.01   5.85
+   g_lane[0].u_hist              1107    6.055     0.063    0.130    6.248    0.00   0.34   0.06   0.00   5.85
+   g_lane[0].u_chroma_pred       8302    2.104     1.951    0.004    4.059    0.00   1.49   2.56   0.01   0.00
+   g_lane[1].u_chroma_pred       8211    2.087     1.962    0.004    4.053    0.00   1.47   2.57   0.01   0.00
+   g_lane[1].u_reshape            671    2.951     0.119    0.258    3.329    0.00   0.07   0.12   0.00   3.13
+   g_lane[0].u_reshape            538    2.949     0.114    0.258    3.320    0.00   0.07   0.11   0.00   3.14
+   (top)                        98290    1.429     0.207    0.002    1.638    0.00   1.55   0.09   0.00   0.00
+   u_output                      1581    1.317     0.290    0.002    1.609    0.00   1.42   0.18   0.01   0.00
+   u_linebuf                     1951    0.846     0.178    0.388    1.413    0.00   0.21   0.23   0.00   0.98
+   g_lane[0].u_luma_pred         3047    0.828     0.580    0.001    1.409    0.00   0.69   0.71   0.01   0.00
+   g_lane[1].u_luma_pred         2930    0.834     0.566    0.002    1.401    0.00   0.69   0.71   0.00   0.00
+   u_chroma_scale                2437    0.476     0.358    0.001    0.835    0.00   0.33   0.50   0.00   0.00
+   g_lane[0].u_resq_c            1147    0.243     0.227    0.000    0.471    0.00   0.16   0.31   0.00   0.00
+   g_lane[1].u_resq_c            1045    0.234     0.199    0.000    0.434    0.00   0.17   0.27   0.00   0.00
+   g_lane[0].u_resq_y             997    0.209     0.171    0.000    0.380    0.00   0.15   0.23   0.00   0.00
+   g_lane[1].u_resq_y             943    0.201     0.144    0.000    0.346    0.00   0.15   0.20   0.00   0.00
+   u_regs                        5114    0.318     0.000    0.003    0.321    0.00   0.32   0.00   0.00   0.00
+   u_input                        563    0.209     0.087    0.000    0.296    0.00   0.20   0.09   0.01   0.00
+   u_cdf                        10437    0.080     0.005    0.007    0.092    0.00   0.08   0.01   0.00   0.00
+   (ports)                        157    0.018     0.037    0.000    0.055    0.00   0.00   0.06   0.00   0.00
+   u_shadow                      3039    0.009     0.002    0.003    0.013    0.00   0.01   0.00   0.00   0.00
+   u_pix_rst                        3    0.003     0.000    0.000    0.003    0.00   0.00   0.00   0.00   0.00
+   u_reg_rst                        4    0.001     0.000    0.000    0.001    0.00   0.00   0.00   0.00   0.00
+
+The clock gates and their enable rates are those of rel-16 (19 gates, 3,859
+of 8,172 flops behind the eight register gates, 47.2%).
+
+Hold census of rel-20's final database (``scripts/hold_census.tcl``, FF,
+extracted wires)::
+
+   hold buffers: 768 in 750 chains; classified 768, unclassified 0
+   worst hold path at FF on extracted wires: 5.5 ps, s_hdr_tdata[28] to u_input/s1_cb[4]
+   by kind of path, in detail                     buffers   share  chains
+     functional: to a macro data pin                  415   54.0%     397
+     functional: to D                                 236   30.7%     236
+     scan: shift, register to SI                       78   10.2%      78
+     input port: s_hdr_*                               38    4.9%      38
+     scan: scan_in* port to SI                          1    0.1%       1
+
+Against 1.0.1 (3,351) and rel-16 (847): 768 hold buffers, 78.3 um2. The
+goals: power 62.71 mW against at most 70, cell area 7,339 um2 against at most
+8,100, and 768 hold buffers against at most 900 are met.
+
+Not checked: the figures rest on one workload window and on the fakeram
+views; the register clock pin share was estimated for 1.0.1 only.

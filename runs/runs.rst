@@ -352,3 +352,69 @@ fakeram Liberty, which has a typical view only, is an estimate.
      - 8,242
      - 51.5%
      - ``release_1_2.rst``
+   * - trial-18a
+     - ``a71b7a8`` with every small cell allowed in the logic mapping
+     - detailed route (0 violations, 29 min)
+     - -3.7 (global route)
+     - 
+     - +10.0 (global route)
+     - 0
+     - 0
+     - 7,387 (global route)
+     - 
+     - ``release_1_2.rst``, ``doc/synthesis.rst``
+   * - trial-18b
+     - ``a71b7a8`` with the small cells but ``xp33``, ``xp25``, ``xp2``
+     - global route
+     - +9.5 (global route)
+     - 
+     - +10.1 (global route)
+     - 0
+     - 
+     - 7,354 (global route)
+     - 
+     - ``release_1_2.rst``, ``doc/synthesis.rst``
+   * - trial-18c
+     - as trial-18b, ``ABC_DELAY`` 600
+     - global route
+     - +10.1 (global route)
+     - 
+     - +9.9 (global route)
+     - 0
+     - 
+     - 7,338 (global route)
+     - 
+     - ``release_1_2.rst``, ``doc/synthesis.rst``
+   * - rel-18
+     - ``69535c9`` (acknowledge fix, small cells)
+     - one ``make -k signoff SIGNOFF_ARGS=--record`` from a clean clone: SIGNOFF FAIL (hold goal 4.91 ps against 5; three layout faults whose clean run failed on placed utilization 46.8%); ``gatesim`` 22 of 22, ``rtl`` 6 of 6
+     - +30.9 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0
+     - 7,339
+     - 48.1%
+     - ``release_1_2.rst``
+   * - rel-19
+     - ``69535c9`` through detailed route, ``aed83e6`` from the post-route repair
+     - second build: ``make gds``, clean through detailed route at ``69535c9``, then the post-route repair onward at ``aed83e6``: every stage database, the scan order and the final views equal rel-20's (``digests-1.2.txt`` 5 of 5)
+     - 
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - rel-20
+     - ``aed83e6`` (1.2; sign-off and own checks at ``e6d15be``)
+     - one ``make -k signoff SIGNOFF_ARGS=--record`` from a clean clone: **SIGNOFF PASS**, 29 checks passed, pending list empty, record renewed; every own check passed (layout with 768 hold buffers; placed utilization 46.8% waived)
+     - +30.9 ps (sign-off)
+     - 0
+     - +5.9 ps (sign-off)
+     - 0
+     - 0
+     - 7,339.2
+     - 48.1%
+     - ``release_1_2.rst``, ``power.rst``
