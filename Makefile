@@ -52,7 +52,7 @@ $(BUILD_DIR)/synth_timing.txt: $(BUILD_DIR)/synth_timing.stamp
 
 # floorplan
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,flow/floorplan.tcl flow/setup.tcl $<,FP_UTILIZATION FP_GROWTH FP_ASPECT FP_CORE_HEIGHT FP_CORE_MARGIN FP_CHANNEL FP_HALO)
+	$(call stamp,flow/floorplan.tcl flow/setup.tcl $<,FP_UTILIZATION FP_GROWTH FP_ASPECT FP_CORE_MARGIN FP_CHANNEL FP_HALO)
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.stamp
 	$(call run,$(OPENROAD) flow/floorplan.tcl,floorplan)

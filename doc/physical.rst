@@ -15,35 +15,55 @@ Outline
 
 The core is a 3:2 rectangle sized for 54% utilization, counted as standard
 cells, taps and macros over the core area on the routed database, without fill
-or decap. It was derived from the routed area of run route-3.
+or decap. ``flow/floorplan.tcl`` sizes it from the synthesized netlist: the
+cell area grown by ``FP_GROWTH``, the macros and an estimate of the taps, at
+``FP_UTILIZATION`` and ``FP_ASPECT``. The growth is that of release 1.2 from
+the synthesized cells to the routed ones, which takes in scan, the clock tree,
+repair and hold buffers.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Value
-   * - Routed cells, taps and macros of route-3 (55.2% of its 26,041 um² core)
-     - 14,375 um²
+   * - Synthesized cells (release 1.2, small-cell mapping)
+     - 6,372.9 um²
+   * - Routed cells, rel-20 (rel-18: 7,339.1 um²)
+     - 7,339.2 um², a growth of 1.152
+   * - Macros, nine
+     - 5,477.5 um²
+   * - Taps, estimated from the rows
+     - about 130 um²
    * - Core area at 54%
-     - 26,620 um²
-   * - Core height at 3:2, the square root of 26,620 / 1.5
-     - 133.2 um
+     - 23,979 um²
+   * - Core height at 3:2, the square root of 23,979 / 1.5
+     - 126.44 um
    * - Core height rounded up to a step of 2.16 um
-     - 133.92 um
+     - 127.44 um
    * - Core width, 1.5 times the height
-     - 200.88 um (26,902 um²)
+     - 191.16 um (24,361 um²)
    * - Die, with a margin of 2.16 um on each side
-     - 205.20 x 138.24 um (28,367 um²)
+     - 195.48 x 131.76 um (25,756 um²)
 
 The height steps by 2.16 um, the least common multiple of the 0.27 um row
 height and the 0.048 um M4 pitch, so that a macro flush with the north or south
 core edge keeps its M4 pins on tracks. The width steps by two sites (0.108 um),
 which keeps the middle of the core on the site grid. The margin is the smallest
 that keeps the core origin on both grids, and it holds the edge pins outside
-the rows. The core height is fixed by ``FP_CORE_HEIGHT``, so the outline no
-longer follows the netlist. Without it the floorplan sizes the core from the
-synthesized cell area grown by 25% (``FP_GROWTH``) for scan, the clock tree and
-repair. The die area is a limit of the specification (at most 28,367 um²).
+the rows. The rounding leaves 1.6% of the core area before the next height
+step, so a netlist that grows by more than that moves the outline. The die
+area is a limit of the specification (at most 25,800 um²).
+
+The layout check holds the routed database between 52.5% and 54.0%
+(``UTILIZATION_MIN``, ``FP_UTILIZATION``), and the placed database between
+51.0% and 52.5%. The placed range is the routed one scaled by rel-20's growth
+from placement to routing, from 12,593.9 to 12,948.9 um² of cells, taps and
+macros. The check takes a database without signal wires as placed, so it is
+run on the placed and the final database only.
+
+Release 1.2 was laid out in the outline of release 1.0, 200.88 x 133.92 um of
+core in a 205.20 x 138.24 um die, which was sized for 1.0's larger cells and
+held 1.2 at 48.1% routed.
 
 Macros
 ------
@@ -62,27 +82,27 @@ turns the pins east. Corners are in die coordinates.
      - Pins face
    * - ``g_lane[0|1].u_hist/u_ram``
      - ``fakeregfile_128x64``
-     - (2.16, 2.16), (2.16, 102.48)
+     - (2.16, 2.16), (2.16, 96.00)
      - MY
      - east
    * - ``g_lane[0|1].u_reshape/u_half0``
      - ``fakeram_256x64``
-     - (22.63, 2.16), (22.63, 94.08)
+     - (22.63, 2.16), (22.63, 87.60)
      - MY
      - east
    * - ``g_lane[0|1].u_reshape/u_half1``
      - ``fakeram_256x64``
-     - (51.46, 2.16), (51.46, 94.08)
+     - (51.46, 2.16), (51.46, 87.60)
      - R0
      - west
    * - ``u_linebuf/u_bank0``, ``u_bank1``
      - ``fakeram_256x64``
-     - (79.87, 2.16), (79.87, 94.08)
+     - (75.01, 2.16), (75.01, 87.60)
      - MY
      - east
    * - ``u_linebuf/u_bank2``
      - ``fakeram_256x64``
-     - (108.65, 2.16)
+     - (103.79, 2.16)
      - R0
      - west
 
@@ -129,28 +149,36 @@ driven by a buffer placed next to it.
      - ``s_hdr_tvalid``, ``s_hdr_tuser``, ``s_hdr_tlast``, ``s_hdr_tdata[47:0]``
      - west
      - M4
-     - y 37.76 to 100.48, between the regfiles' halos
+     - y 37.76 to 94.00, between the regfiles' halos
    * - Base and enhancement layers
      - ``m_bl_*``, then ``m_el_*``
      - east
      - M4
-     - y 4.16 to 134.08
+     - y 4.16 to 127.60
    * - Register port
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
        ``reg_wdata``, ``reg_ack``, ``reg_rdata``
      - north
      - M5
-     - x 108.65 to 201.04, east of the line-buffer channel
+     - x 103.79 to 191.32, east of the line-buffer channel
    * - Pixel clock and reset
      - ``pix_clk``, ``pix_rst_n``
      - south
      - M5
-     - within 1 um of x 102.60, the middle of the die
+     - within 1 um of x 97.74, the middle of the die
    * - Scan
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - M5
-     - x 137.46 to 201.04, east of bank 2's channel
+     - x 132.60 to 191.32, east of bank 2's channel
+
+Neighbouring pins on one edge must stand at least two tracks of their layer
+apart (0.096 um on M4 and M5), which the layout check holds. On this outline
+the closest pins stand 1.06 um apart on the west edge, 1.54 um on the east,
+1.10 um on the north and 1.01 um on the south, where ``pix_clk`` and
+``pix_rst_n`` sit side by side. Between the north and south macro rows of a
+column the core keeps 43.4 um for the logic of the lanes and the line-buffer
+channel's mouth.
 
 Power grid
 ----------
@@ -203,9 +231,11 @@ or three of the other. The drop analysis feeds each bump only on its own
 rail, as points every 1.6 um along the centre of each of its three straps,
 over the 16 um of the pad. ``flow/pdn.tcl`` takes the points from the drawn
 straps and writes them for the sign-off (``signoff/jorhat_fre.sources.toml``).
-On this outline the VDD columns lie at x 53.89, 103.89 and 153.89 um and the
-VSS columns at 28.89, 78.89, 128.89 and 178.89 um. Nine VDD bumps and eight VSS
-bumps lie wholly inside the core.
+On this outline the VDD bumps lie at x 49.01, 99.01 and 149.01 um and
+y 15.88, 65.88 and 115.88 um, and the VSS bumps at x 24.01, 74.01, 124.01 and
+174.01 um and y 40.88 and 90.88 um. Nine VDD bumps and eight VSS bumps lie
+wholly inside the core, as in the outline of release 1.2, and the nearest VDD
+bump stands 38.5 um east of the east edge of each corner regfile.
 
 The M8 and M9 pairs repeat every 5 um with 1.8 um straps, close to the widest
 the layers allow (2 um). With pairs every 10 um and 1.6 um straps, the drop

@@ -14,16 +14,19 @@ export LANES = 2
 export ABC_DELAY = 600
 
 # floorplan
+# The core is sized from the synthesized netlist: its cell area times FP_GROWTH, plus the macros and
+# the taps, at FP_UTILIZATION and FP_ASPECT, with the height rounded up to its 2.16 um step. The
+# growth is that of release 1.2 with the small-cell mapping, from the synthesized cells to the routed
+# ones (scan, clock tree, repair, hold buffers): 6,372.9 to 7,339.2 um2 in rel-20, and 7,339.1 in
+# rel-18, so 1.152. With 5,477.5 um2 of macros and about 130 um2 of taps, 54% asks for 23,979 um2,
+# 126.44 um high at 3:2, which rounds up to 127.44 um: core 191.16 x 127.44 um, die 195.48 x 131.76 um.
+# The rounding leaves 1.6% of the area before the next step.
 # utilization in percent, standard cells with taps and macros over the core
 export FP_UTILIZATION = 54
-# synthesized cell area grown for scan, clock tree, repair and hold buffers
-export FP_GROWTH = 1.25
+# synthesized cell area grown to the routed one
+export FP_GROWTH = 1.152
 # core width over height
 export FP_ASPECT = 1.5
-# fixed core height (um), with the width from the aspect. derived from the routed cell, tap and
-# macro area of run route-3 (14,375 um2, 55.2% of 26,041 um2) at 54%: 26,620 um2 at 3:2 is
-# 133.2 um, rounded up to 133.92 um, so the core is 200.88 x 133.92 um
-export FP_CORE_HEIGHT = 133.92
 # die edge to core (um)
 export FP_CORE_MARGIN = 2.16
 # clear space on each macro's pin side (um)
@@ -72,9 +75,10 @@ export ECO_HOLD_MARGIN = 6
 # clock buffers stood. 900 leaves 170 for the gates' latency at the macro data pins.
 export HOLD_BUFFERS_MAX = 900
 
-# utilization more than 6 points below FP_UTILIZATION is waived in the layout check (1) or fails it
-# (0). The outline is release 1.0's, frozen, and the specification bounds the die at 28,367 um2; the
-# small-cell mapping of 1.2 (flow/synth.tcl) took the cells from 8,242 um2 (rel-16) to 7,339 um2
-# (rel-18), which leaves 46.8% on the placed database and 48.1% on the routed one, where rel-16 had
-# 51.5%. A die sized again for 54% needs a new floorplan and bump map, and is open.
-export UTILIZATION_WAIVED = 1
+# utilization held by the layout check (scripts/check_layout.tcl), in percent. The routed database
+# must lie between UTILIZATION_MIN and FP_UTILIZATION. Rel-20 grew from 12,593.9 um2 placed to
+# 12,948.9 um2 routed (cells, taps and macros), a factor of 0.9726 back from routing to placement, so
+# the placed database is held to 52.5 and 54.0 times that factor.
+export UTILIZATION_MIN = 52.5
+export PLACED_UTILIZATION_MIN = 51.0
+export PLACED_UTILIZATION_MAX = 52.5

@@ -70,12 +70,7 @@ set core_area [expr {($logic_area + $macro_area + $taps * $tap_area) / $utilizat
 
 # The height is rounded up to its step and the width follows from the aspect, so that the core keeps
 # 3:2 to within a site and the utilization stays at or below its target.
-# A core height in the settings fixes the outline, which then no longer follows the netlist.
-if {[info exists ::env(FP_CORE_HEIGHT)] && $::env(FP_CORE_HEIGHT) ne ""} {
-  set core_height [snap_up [um $::env(FP_CORE_HEIGHT)] 0 $y_step]
-} else {
-  set core_height [snap_up [um [expr {sqrt($core_area / $aspect)}]] 0 $y_step]
-}
+set core_height [snap_up [um [expr {sqrt($core_area / $aspect)}]] 0 $y_step]
 set core_width [snap_near [expr {round($core_height * $aspect)}] 0 $x_step]
 set margin [snap_up [um $::env(FP_CORE_MARGIN)] 0 [expr {$y_step * $x_step / [gcd $y_step $x_step]}]]
 set x0 $margin
@@ -85,8 +80,8 @@ set y1 [expr {$y0 + $core_height}]
 set die_x1 [expr {$x1 + $margin}]
 set die_y1 [expr {$y1 + $margin}]
 
-puts [format "cells %.0f um2 (x%.2f = %.0f), macros %.0f um2, about %.0f taps" \
-  $cell_area $::env(FP_GROWTH) $logic_area $macro_area $taps]
+puts [format "cells %.1f um2 (x%.3f = %.1f), macros %.1f um2, about %.0f taps, core %.0f um2 at %s%%" \
+  $cell_area $::env(FP_GROWTH) $logic_area $macro_area $taps $core_area $::env(FP_UTILIZATION)]
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um" \
   [expr {$core_width / double($dbu)}] [expr {$core_height / double($dbu)}] \
   [expr {$die_x1 / double($dbu)}] [expr {$die_y1 / double($dbu)}]]

@@ -31,6 +31,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_timing.rpt
 
+# the hold buffers' legalization and the new routes can take a setup endpoint back under the margin
+# (+9.6 ps against 10 in the first run of the 1.3 outline), so setup is repaired once more on them
+estimate_parasitics -global_routing
+if {1e12 * [sta::worst_slack_cmd max] < $::env(SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/grt_congestion_final.rpt
+}
+
 # antennas
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose

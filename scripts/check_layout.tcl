@@ -1,6 +1,5 @@
 set passed 0
 set failed 0
-set waivers 0
 
 # An item body calls flaw for each shortfall and returns the detail of a pass. A Tcl error inside
 # the body fails the item, so a setting or object that can't be read never passes.
@@ -8,22 +7,12 @@ proc flaw {text} {
     lappend ::flaws $text
 }
 
-# a waived shortfall is printed as WAIVED with its reason and fails nothing; only an item that
-# calls waive has one, and only for the shortfall that it names
-proc waive {text} {
-    lappend ::waived $text
-}
-
 proc item {name body} {
     set ::flaws {}
-    set ::waived {}
     if {[catch {uplevel #0 $body} detail]} {
         lappend ::flaws $detail
     }
-    if {[llength $::waived] && ![llength $::flaws]} {
-        puts "WAIVED $name [join $::waived {, }]"
-        incr ::waivers
-    } elseif {[llength $::flaws]} {
+    if {[llength $::flaws]} {
         set shown [lrange $::flaws 0 5]
         if {[llength $::flaws] > 6} {
             lappend shown "and [expr {[llength $::flaws] - 6}] more"
@@ -37,7 +26,7 @@ proc item {name body} {
 }
 
 proc finish {} {
-    puts "$::passed passed, $::failed failed[expr {$::waivers ? ", $::waivers waived" : ""}]"
+    puts "$::passed passed, $::failed failed"
     exit [expr {$::failed > 0}]
 }
 
@@ -94,9 +83,26 @@ if {$failed} {
 
 # utilization
 # Fill and decap are left out because they only take up space that is left free. Taps count,
-# because the floorplan sized the core with them.
+# because the floorplan sized the core with them. A database with detailed routing is held to the
+# routed range, any earlier one to the placed range, which allows for the growth from placement to
+# routing (flow/config.mk).
 item utilization {
-    set target [setting FP_UTILIZATION]
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {$routed} {
+        set low [setting UTILIZATION_MIN]
+        set high [setting FP_UTILIZATION]
+        set stage routed
+    } else {
+        set low [setting PLACED_UTILIZATION_MIN]
+        set high [setting PLACED_UTILIZATION_MAX]
+        set stage placed
+    }
     set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -106,18 +112,12 @@ item utilization {
         set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
     }
     set percent [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-    if {$percent > $target} {
-        flaw [format "%.1f%% is above the target of %s%%" $percent $target]
-    } elseif {$percent < $target - 6} {
-        set text [format "%.1f%% is more than 6 points below the target of %s%%" $percent $target]
-        if {[setting UTILIZATION_WAIVED] == 1} {
-            waive "$text; waived by UTILIZATION_WAIVED in flow/config.mk: the outline is the frozen\
-                one of release 1.0, and 1.2's smaller cells leave it too large"
-        } else {
-            flaw $text
-        }
+    if {$percent > $high} {
+        flaw [format "%.2f%% %s is above %s%%" $percent $stage $high]
+    } elseif {$percent < $low} {
+        flaw [format "%.2f%% %s is below %s%%" $percent $stage $low]
     }
-    format "%.1f%% of the core, target %s%%" $percent $target
+    format "%.2f%% of the core %s, within %s%% to %s%%" $percent $stage $low $high
 }
 
 # aspect
@@ -270,6 +270,7 @@ item pins {
     set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
     set ports 0
     set buses {}
+    set along_edge {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} {
             continue
@@ -311,6 +312,8 @@ item pins {
             }
             set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
             set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            dict lappend along_edge [list $want [$layer getName]] \
+                [list [expr {$want in {west east} ? $centre_y : $centre_x}] $name]
         }
         if {$name in {pix_clk pix_rst_n} && abs($centre_x - $middle) > 0.1 * [$die dx]} {
             flaw "$name [um [expr {round($centre_x - $middle)}]] um from the middle of the south edge"
@@ -323,6 +326,27 @@ item pins {
         error "no signal ports found"
     }
 
+    # pin pitch, at least two tracks of the pin layer between neighbours on an edge
+    set pitches {}
+    dict for {key pins} $along_edge {
+        lassign $key side layer_name
+        set least [expr {2 * [[$tech findLayer $layer_name] getPitch]}]
+        set pins [lsort -real -index 0 $pins]
+        set closest {}
+        foreach previous [lrange $pins 0 end-1] next [lrange $pins 1 end] {
+            set gap [expr {[lindex $next 0] - [lindex $previous 0]}]
+            if {$gap < $least} {
+                flaw "[lindex $previous 1] and [lindex $next 1] [um $gap] um apart on the $side edge, below [um $least] um"
+            }
+            if {$closest eq "" || $gap < $closest} {
+                set closest $gap
+            }
+        }
+        if {$closest ne ""} {
+            lappend pitches "$side [um $closest]"
+        }
+    }
+
     # either direction along the edge, as long as it is monotonic
     dict for {bus bits} $buses {
         set along [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
@@ -332,7 +356,8 @@ item pins {
             flaw "$bus not in bit order"
         }
     }
-    format "%d ports on their edges at M7 or below, %d buses in bit order" $ports [dict size $buses]
+    format "%d ports on their edges at M7 or below, %d buses in bit order, closest pins (um) %s" $ports [dict size $buses] \
+        [join $pitches {, }]
 }
 
 # chains

@@ -79,8 +79,8 @@ min = 2.0
 figure = "bench_latency_cycles"
 max = 20
 
-# outline at RTL freeze: 54% utilization of the routed cells, taps and macros, 3:2,
-# core 200.88 x 133.92 um in a 205.20 x 138.24 um die
+# outline: 54% utilization of the routed cells, taps and macros of release 1.2 (12,950 um2), 3:2,
+# with the core height on its 2.16 um step: core 191.16 x 127.44 um in a 195.48 x 131.76 um die
 [[goal]]
 figure = "die_area_um2"
-max = 28367
+max = 25800
