@@ -97,14 +97,36 @@ extraction and only the cell libraries differ between corners.
 
 Both models of a corner are written from the one model of
 ``write_timing_model``, whose arcs are nominal, and are then moved to the
-block's flat timing with its OCV derates at the 5 fF port load. The late
-model's clock-to-output arcs give each output bit's flat late arrival plus
-0.001 ps, and the early model's its flat early arrival less 0.001 ps, for
-each edge. Both models carry the same input checks. Each setup and hold
-figure is the flat requirement of that input bit and edge against the
-arrival of the clock at the block's clock port, plus 0.001 ps. A top level
-reads the late model as the max library and the early model as the min
-library of a corner, in OpenSTA and OpenROAD as follows::
+block's flat timing with its OCV derates. Each clocked output arc becomes a
+table over the slew at the clock port and the load on the output, and each
+setup and hold check a table over the slews at the data port and at the
+clock port. The points of the tables span the chip's side of the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Axis
+     - Points
+     - Reason
+   * - Load on each output
+     - 1, 5 and 20 fF
+     - one ``BUFx4_ASAP7_75t_R`` input (0.51 fF) on a short wire, the
+       5 fF of the port budgets, and four times that for a long chip wire
+   * - Slew at each input, clocks included
+     - 0 and 50 ps
+     - an ideal edge, and the 49 ps that ``BUFx4_ASAP7_75t_R``, the driver
+       of the port budgets, gives at SS into the model pin and 5 fF of wire
+
+The slews are measured from 10% to 90% of the supply, as in the kit's
+libraries. The table adds the model pin's own capacitance (up to 0.19 fF)
+to the chip's load. At every point the late model's clock-to-output entries
+give each output bit's flat late arrival plus 0.001 ps, and the early
+model's its flat early arrival less 0.001 ps, for each edge. Both models
+carry the same input checks. Each setup and hold entry is the flat
+requirement of that input bit and edge against the arrival of the clock at
+the block's clock port, plus 0.001 ps. A top level reads the late model as
+the max library and the early model as the min library of a corner, in
+OpenSTA and OpenROAD as follows::
 
    read_liberty -max jorhat_fre_ss.lib
    read_liberty -min jorhat_fre_ss_early.lib
@@ -116,15 +138,24 @@ path through the block. The chip must propagate its clocks, because with
 ideal clocks OpenSTA shifts every figure by the models' clock tree arcs,
 which are nominal.
 
+Between the points the timer interpolates linearly, and outside them it
+extrapolates from the two nearest points. The flat arrival grows a little
+less than linearly with the load and with the clock slew, so between the
+points the late arcs can lie slightly before flat timing. At SS this was up
+to 0.5 ps at loads of 2 to 12.5 fF and 1.1 ps at a clock slew of 25 ps, and
+the early arcs stayed before flat timing (run views-5). A chip that times
+the block's outputs between the points must therefore allow 1.1 ps of setup
+margin on them. Outside the points the models are not bounded. At 30 fF the
+late arcs lay up to 1.2 ps before and the early arcs up to 0.5 ps after flat
+timing, and at 0.5 fF the early arcs up to 0.1 ps after it. A load outside
+1 to 20 fF or a slew above 50 ps therefore needs its own margin.
+
 Read back with both models, no arrival and no check of any port bit was
-optimistic against flat timing at SS, TT or FF (run views-4 on route-6).
-With the unmoved models, the late arrivals lay up to 21.1 ps before flat
-timing, the setup checks up to 58.2 ps and the hold checks up to 20.7 ps
-below it, at SS. The bounds hold at the 5 fF port load and for an ideal
-input edge. At other loads the arcs follow the slope of the nominal tables,
-which leave out the late derate, and the checks do not follow the slew of
-the chip's drivers. A heavier load or a slow driver therefore needs its own
-margin at the chip.
+optimistic against flat timing at any of the points, at SS, TT or FF (run
+views-5 on rel-20). The models that rel-20 wrote first were bounded at 5 fF
+and an ideal edge only. At SS with a 50 ps slew, their late arcs lay up to
+11.1 ps before flat timing, their setup checks up to 18.7 ps and their hold
+checks up to 8.3 ps below it.
 
 Every path and arc through a macro is an estimate at every corner, because
 each corner reads the macros' one typical Liberty. The clock arrival at the
@@ -136,7 +167,43 @@ Pins and routing
 Signal pins lie on the die edge, on M4 on the west and east edges and on M5 on
 the north and south edges, with the edges given in the interface manual,
 section *Ports*. Each port has a buffer next to its pin, so an input
-presents one buffer input and an output is driven by one buffer.
+presents one buffer input and an output is driven by one buffer. The pin
+centres in the 1.3 outline are given below in die coordinates, with each bus
+in bit order between its first and last bit at an even pitch. The abstract
+holds the exact shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge, layer
+     - First pin (um)
+     - Last pin (um)
+   * - ``s_hdr_tvalid``, ``s_hdr_tuser``, ``s_hdr_tlast``, ``s_hdr_tdata[0:47]``
+     - west, M4
+     - (0.10, 38.27)
+     - (0.10, 93.42)
+   * - ``m_bl_tvalid``, ``m_bl_tuser``, ``m_bl_tlast``, ``m_bl_tdata[0:39]``
+     - east, M4
+     - (195.38, 4.91)
+     - (195.38, 71.39)
+   * - ``m_el_tvalid``, ``m_el_tuser``, ``m_el_tlast``, ``m_el_tdata[0:31]``
+     - east, M4
+     - (195.38, 72.97)
+     - (195.38, 126.78)
+   * - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[0:7]``,
+       ``reg_wdata[0:31]``, ``reg_ack``, ``reg_rdata[0:31]``
+     - north, M5
+     - (104.32, 131.66)
+     - (190.72, 131.66)
+   * - ``pix_clk``, ``pix_rst_n``
+     - south, M5
+     - (97.21, 0.10)
+     - (98.22, 0.10)
+   * - ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``
+     - south, M5
+     - (134.32, 0.10)
+     - (189.56, 0.10)
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the
 supplies only, and the ``VDD`` and ``VSS`` pins of the abstract are the M9
@@ -206,12 +273,12 @@ ideal source there.
      - Bump rows, y (um)
      - Bumps
    * - ``VDD``
-     - 53.89, 103.89, 153.89
-     - 19.12, 69.12, 119.12
+     - 49.01, 99.01, 149.01
+     - 15.88, 65.88, 115.88
      - 9
    * - ``VSS``
-     - 28.89, 78.89, 128.89, 178.89
-     - 44.12, 94.12
+     - 24.01, 74.01, 124.01, 174.01
+     - 40.88, 90.88
      - 8
 
 A 16 um pad at any position covers at least two whole straps of each rail, so

@@ -55,67 +55,91 @@ if {[info exists ::env(CORNER)]} {
 
   # write_timing_model sets the derates and port loads aside and fills each clocked output arc from
   # the late arrival, so its late and early arcs and its input checks are all nominal. The flat
-  # figures below are taken with the derates and loads back in place. The uncertainty is set to 0,
-  # because the chip applies its own to every path through the block.
+  # figures below are taken with the derates back in place, at every output load and input slew
+  # that the models are bounded over. The uncertainty is set to 0, because the chip applies its own
+  # to every path through the block.
   set_clock_uncertainty -setup 0 [all_clocks]
   set_clock_uncertainty -hold 0 [all_clocks]
+  set loads {1 5 20}
+  set slews {0 50}
   set bounds $build/views_bounds_$corner.txt
   set table [open $bounds w]
-  sta::find_timing
+  puts $table "loads $loads"
+  puts $table "slews $slews"
 
-  # arrivals of every output bit. each is the extreme over all clocks, so an output with arcs from
-  # two clocks would get the same figure on both.
-  foreach port [all_outputs] {
-    set name [get_full_name $port]
-    set pin [sta::get_port_pin $port]
-    set figures {}
-    foreach property {arrival_min_rise arrival_min_fall arrival_max_rise arrival_max_fall} {
-      set value [get_property $pin $property]
-      if {![regexp {^-?\d+(\.\d+)?$} $value]} {
-        error "output $name has no $property"
+  # The SPEF is read again after every change of load or slew. OpenSTA 3.1 keeps the reduced
+  # parasitics of the earlier load, so a port load set after the first timing update gives stale
+  # or unannotated delays (m_bl_tdata[0] at SS read 381.0 ps at 1 fF, its 5 fF figure, for 368.9).
+  foreach clock_slew $slews {
+    set_input_transition $clock_slew [all_inputs]
+
+    # arrivals of every output bit. each is the extreme over all clocks, so an output with arcs
+    # from two clocks would get the same figure on both.
+    foreach load $loads {
+      set_load $load [all_outputs]
+      read_spef $views/jorhat_fre_$corner.spef
+      sta::find_timing
+      foreach port [all_outputs] {
+        set name [get_full_name $port]
+        set pin [sta::get_port_pin $port]
+        set figures {}
+        foreach property {arrival_min_rise arrival_min_fall arrival_max_rise arrival_max_fall} {
+          set value [get_property $pin $property]
+          if {![regexp {^-?\d+(\.\d+)?$} $value]} {
+            error "output $name has no $property"
+          }
+          lappend figures $value
+        }
+        set measured [sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]]
+        if {abs($measured - $load) > 1e-4} {
+          error "output $name has a load of $measured fF, $load set"
+        }
+        puts $table "output $name $clock_slew $load [join $figures]"
       }
-      lappend figures $value
     }
-    set load [sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port min] + [sta::port_ext_wire_cap $port min]}]]
-    puts $table "output $name [join $figures] $load"
-  }
 
-  # Setup and hold requirement of every data input bit at each edge, relative to its clock port:
-  # data delay from the port less the capture clock arrival, plus the library check, the largest
-  # over every endpoint. Setup takes the late data and early clock, hold the reverse.
-  set limit 100000
-  foreach port [all_inputs -no_clocks] {
-    set name [get_full_name $port]
-    foreach check {setup hold} side {max min} {
-      set found [dict create]
-      foreach edge {rise fall} {
-        set ends [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count $limit -endpoint_path_count 4]
-        if {[llength $ends] >= $limit} {
-          error "$name has $limit or more $check paths, more than the search returns"
+    # Setup and hold requirement of every data input bit at each edge, relative to its clock port:
+    # data delay from the port less the capture clock arrival, plus the library check, the largest
+    # over every endpoint. Setup takes the late data and early clock, hold the reverse.
+    set limit 100000
+    foreach data_slew $slews {
+      set_input_transition $data_slew [all_inputs -no_clocks]
+      read_spef $views/jorhat_fre_$corner.spef
+      sta::find_timing
+      foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        foreach check {setup hold} side {max min} {
+          set found [dict create]
+          foreach edge {rise fall} {
+            set ends [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count $limit -endpoint_path_count 4]
+            if {[llength $ends] >= $limit} {
+              error "$name has $limit or more $check paths, more than the search returns"
+            }
+            foreach end $ends {
+              if {[$end target_clk] eq "NULL" || [[$end pin] is_top_level_port]
+                  || !([$end is_check] || [$end is_path_delay])} {
+                error "$name reaches [get_full_name [$end pin]], which is no register check and which the models do not cover"
+              }
+              set clock_edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
+              set key "${check}_$clock_edge [get_name [$end target_clk]]"
+              set delay [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+              if {$side eq "max"} {
+                set required [expr {($delay - [$end target_clk_delay] + [$end margin]) * 1e12}]
+              } else {
+                set required [expr {([$end target_clk_delay] - $delay + [$end margin]) * 1e12}]
+              }
+              if {![dict exists $found $key $edge] || $required > [dict get $found $key $edge]} {
+                dict set found $key $edge $required
+              }
+            }
+          }
+          dict for {key edges} $found {
+            set figures [lmap edge {rise fall} {
+              expr {[dict exists $edges $edge] ? [format %.6f [dict get $edges $edge]] : "-"}
+            }]
+            puts $table "check $name $key $data_slew $clock_slew [join $figures]"
+          }
         }
-        foreach end $ends {
-          if {[$end target_clk] eq "NULL" || [[$end pin] is_top_level_port]
-              || !([$end is_check] || [$end is_path_delay])} {
-            error "$name reaches [get_full_name [$end pin]], which is no register check and which the models do not cover"
-          }
-          set clock_edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
-          set key "${check}_$clock_edge [get_name [$end target_clk]]"
-          set delay [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
-          if {$side eq "max"} {
-            set required [expr {($delay - [$end target_clk_delay] + [$end margin]) * 1e12}]
-          } else {
-            set required [expr {([$end target_clk_delay] - $delay + [$end margin]) * 1e12}]
-          }
-          if {![dict exists $found $key $edge] || $required > [dict get $found $key $edge]} {
-            dict set found $key $edge $required
-          }
-        }
-      }
-      dict for {key edges} $found {
-        set figures [lmap edge {rise fall} {
-          expr {[dict exists $edges $edge] ? [format %.6f [dict get $edges $edge]] : "-"}
-        }]
-        puts $table "check $name $key [join $figures]"
       }
     }
   }

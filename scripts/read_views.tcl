@@ -4,6 +4,10 @@ set part $::env(PART)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set ports {s_hdr_tdata[0] pix_clk m_bl_tdata[0] pix_clk reg_addr[0] reg_clk reg_rdata[0] reg_clk}
 
+# output loads (fF) and input slews (ps) of doc/integration.rst, at which the models are compared
+set loads {1 5 20}
+set slews {0 50}
+
 # Every result goes to the session's log as a line starting with "read_views:". The verdict part
 # reads them back from the logs, with the warnings around them.
 proc note {args} {
@@ -54,9 +58,9 @@ proc port_timing {source corner port clock} {
   }
 }
 
-# Arrival of every output bit, early and late, each edge. The timing is updated first, because
-# the arrival properties crash the timer when no search has run yet.
-proc output_arrivals {source corner} {
+# Arrival of every output bit, early and late, each edge, at one clock slew and load. The timing
+# is updated first, because the arrival properties crash the timer when no search has run yet.
+proc output_arrivals {source corner point} {
   sta::find_timing
   foreach port [all_outputs] {
     set name [get_full_name $port]
@@ -72,15 +76,16 @@ proc output_arrivals {source corner} {
       lappend figures $value
     }
     if {[llength $figures]} {
-      note output $source $corner $name {*}$figures
+      note output $source $corner $point $name {*}$figures
     }
   }
 }
 
 # Setup and hold requirement of every data input bit at each edge, relative to its clock port,
 # the largest over every endpoint: data delay from the port less the capture clock arrival, plus
-# the library check. An input with no path for a check is listed with "none".
-proc input_checks {source corner} {
+# the library check, at one data and clock slew. An input with no path for a check is listed with
+# "none".
+proc input_checks {source corner point} {
   set limit 100000
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
@@ -111,13 +116,13 @@ proc input_checks {source corner} {
         }
       }
       if {![dict size $found]} {
-        note check $source $corner $name $check none
+        note check $source $corner $point $name $check none
       }
       dict for {key edges} $found {
         set figures [lmap edge {rise fall} {
           expr {[dict exists $edges $edge] ? [format %.4f [expr {[dict get $edges $edge] * 1e12}]] : "-"}
         }]
-        note check $source $corner $name $check $key {*}$figures
+        note check $source $corner $point $name $check $key {*}$figures
       }
     }
   }
@@ -151,8 +156,11 @@ proc lib_checks {path} {
     regexp {^\s*related_pin : "([^"]+)";$} $line -> related
     regexp {^\s*timing_type : (\w+);$} $line -> kind
     if {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
-      gets $source values
-      lappend checks [list $pin $related $kind $edge [string trim $values]]
+      set table {}
+      while {[gets $source line] >= 0 && ![regexp {^\s*\}$} $line]} {
+        lappend table [string trim $line]
+      }
+      lappend checks [list $pin $related $kind $edge $table]
     }
   }
   close $source
@@ -338,7 +346,15 @@ if {$part eq "abstract"} {
   foreach {port clock} $ports {
     port_timing model $corner $port $clock
   }
-  output_arrivals model $corner
+
+  # outputs at every clock slew and load
+  foreach clock_slew $slews {
+    set_input_transition $clock_slew [all_inputs]
+    foreach load $loads {
+      set_load $load [all_outputs]
+      output_arrivals model $corner $clock_slew/$load
+    }
+  }
 
   # Every data input is launched by both clocks, so that each check of the model is reached. The
   # clocks are made asynchronous, because the paths between them are timed over many cycles and
@@ -346,7 +362,13 @@ if {$part eq "abstract"} {
   set_input_delay 0 -clock pix_clk [all_inputs -no_clocks]
   set_input_delay 0 -clock reg_clk -add_delay [all_inputs -no_clocks]
   set_clock_groups -asynchronous -group pix_clk -group reg_clk
-  input_checks model $corner
+  foreach clock_slew $slews {
+    foreach data_slew $slews {
+      set_input_transition $clock_slew [all_inputs]
+      set_input_transition $data_slew [all_inputs -no_clocks]
+      input_checks model $corner $data_slew/$clock_slew
+    }
+  }
 } elseif {$part eq "flat"} {
   set corner $::env(CORNER)
   set mode $::env(MODE)
@@ -399,14 +421,34 @@ if {$part eq "abstract"} {
     foreach {port clock} $ports {
       port_timing flat $corner $port $clock
     }
-    output_arrivals flat $corner
+
+    # Outputs at every clock slew and load. The SPEF is read again after each change, because
+    # OpenSTA 3.1 keeps the reduced parasitics of the earlier load and gives stale delays.
+    foreach clock_slew $slews {
+      set_input_transition $clock_slew [all_inputs]
+      foreach load $loads {
+        set_load $load [all_outputs]
+        read_spef $views/jorhat_fre_$corner.spef
+        output_arrivals flat $corner $clock_slew/$load
+      }
+    }
 
     # input checks without the uncertainty, which the chip applies to the whole path
     set_clock_uncertainty -setup 0 [all_clocks]
     set_clock_uncertainty -hold 0 [all_clocks]
-    input_checks flat $corner
+    foreach clock_slew $slews {
+      foreach data_slew $slews {
+        set_input_transition $clock_slew [all_inputs]
+        set_input_transition $data_slew [all_inputs -no_clocks]
+        read_spef $views/jorhat_fre_$corner.spef
+        input_checks flat $corner $data_slew/$clock_slew
+      }
+    }
 
-    # and once more without on-chip variation
+    # and the ports once more without on-chip variation, at the constraints' load and an ideal edge
+    set_load 5 [all_outputs]
+    set_input_transition 0 [all_inputs]
+    read_spef $views/jorhat_fre_$corner.spef
     unset_timing_derate
     foreach {port clock} $ports {
       port_timing nominal $corner $port $clock
@@ -477,17 +519,17 @@ if {$part eq "abstract"} {
               dict set figures [list $corner $port $figure] $source $value
             }
             output {
-              lassign $rest source corner port
-              dict set outputs $corner $port $source [lrange $rest 3 end]
+              lassign $rest source corner point port
+              dict set outputs $corner $point $port $source [lrange $rest 4 end]
             }
             check {
-              lassign $rest source corner port check
-              set key [list $corner $port $check $source]
+              lassign $rest source corner point port check
+              set key [list $corner $point $port $check $source]
               set entries {}
               if {[dict exists $checks {*}$key]} {
                 set entries [dict get $checks {*}$key]
               }
-              lappend entries [lrange $rest 4 end]
+              lappend entries [lrange $rest 5 end]
               dict set checks {*}$key $entries
             }
             slack {
@@ -553,165 +595,205 @@ if {$part eq "abstract"} {
     incr failures
   }
 
-  # an early model arrival after the flat one fails, and so does a late one before it
+  # an early model arrival after the flat one fails, and so does a late one before it, at every
+  # clock slew and output load
   puts ""
   puts "output arrivals (ps): the early model's min and the model's max arrival against the flat"
-  puts "netlist with the func constraints less the driving cells, at every output bit and edge"
-  puts [format "%-6s %5s  %-40s %s" corner bits "early, latest model - flat" "late, earliest model - flat"]
+  puts "netlist with the func constraints less the driving cells, at every output bit and edge, for"
+  puts "each slew at the clock ports (ps) and load on the outputs (fF)"
+  puts [format "%-6s %5s %5s %5s  %-40s %s" corner slew load bits "early, latest model - flat" "late, earliest model - flat"]
   foreach corner {ss tt ff} {
-    if {![dict exists $outputs $corner]} {
-      puts "read_views: no output arrivals at $corner"
-      incr failures
-      continue
+    set expected [lmap clock_slew $slews {lmap load $loads {string cat $clock_slew/$load}}]
+    set expected [concat {*}$expected]
+    if {[dict exists $outputs $corner]} {
+      foreach point [dict keys [dict get $outputs $corner]] {
+        if {$point ni $expected} {
+          puts "read_views: output arrivals at $corner at clock slew and load $point, which is no bound point"
+          incr failures
+        }
+      }
     }
-    set bits 0
-    set later {}
-    set earlier {}
-    set worst_early {}
-    set worst_late {}
-    set single {}
-    dict for {port found} [dict get $outputs $corner] {
-      if {[lsort [dict keys $found]] ne {flat model}} {
-        lappend single "$port ([dict keys $found])"
+    set first {}
+    foreach point $expected {
+      lassign [split $point /] clock_slew load
+      if {![dict exists $outputs $corner $point]} {
+        puts "read_views: no output arrivals at $corner at $clock_slew ps and $load fF"
+        incr failures
         continue
       }
-      incr bits
-      set model [dict get $found model]
-      set flat [dict get $found flat]
-      foreach edge {rise fall} early_index {0 1} late_index {2 3} {
-        set early [expr {[lindex $model $early_index] - [lindex $flat $early_index]}]
-        set late [expr {[lindex $model $late_index] - [lindex $flat $late_index]}]
-        if {$worst_early eq "" || $early > [lindex $worst_early 0]} {
-          set worst_early [list $early $port $edge]
+      set bits 0
+      set later {}
+      set earlier {}
+      set worst_early {}
+      set worst_late {}
+      set single {}
+      dict for {port found} [dict get $outputs $corner $point] {
+        if {[lsort [dict keys $found]] ne {flat model}} {
+          lappend single "$port ([dict keys $found])"
+          continue
         }
-        if {$worst_late eq "" || $late < [lindex $worst_late 0]} {
-          set worst_late [list $late $port $edge]
-        }
-        if {$early > 0} {
-          lappend later [list $early $port $edge]
-        }
-        if {$late < 0} {
-          lappend earlier [list $late $port $edge]
+        incr bits
+        set model [dict get $found model]
+        set flat [dict get $found flat]
+        foreach edge {rise fall} early_index {0 1} late_index {2 3} {
+          set early [expr {[lindex $model $early_index] - [lindex $flat $early_index]}]
+          set late [expr {[lindex $model $late_index] - [lindex $flat $late_index]}]
+          if {$worst_early eq "" || $early > [lindex $worst_early 0]} {
+            set worst_early [list $early $port $edge]
+          }
+          if {$worst_late eq "" || $late < [lindex $worst_late 0]} {
+            set worst_late [list $late $port $edge]
+          }
+          if {$early > 0} {
+            lappend later [list $early $port $edge]
+          }
+          if {$late < 0} {
+            lappend earlier [list $late $port $edge]
+          }
         }
       }
-    }
-    if {[llength $single]} {
-      puts "read_views: [llength $single] outputs at $corner have one source only, first [lindex $single 0]"
-      incr failures
-    }
-    if {!$bits} {
-      puts "read_views: no output bit compared at $corner"
-      incr failures
-      continue
-    }
-    lassign $worst_early early port edge
-    set early_text [format "%.3f (%s %s), %d later" $early $port $edge [llength $later]]
-    lassign $worst_late late port edge
-    set late_text [format "%.3f (%s %s), %d earlier" $late $port $edge [llength $earlier]]
-    puts [format "%-6s %5d  %-40s %s" $corner $bits $early_text $late_text]
-    foreach entry [lrange [lsort -decreasing -real -index 0 $later] 0 9] {
-      lassign $entry early port edge
-      puts [format "read_views: early %s of %s at %s is %.3f ps after the flat arrival" $edge $port $corner $early]
-    }
-    foreach entry [lrange [lsort -increasing -real -index 0 $earlier] 0 9] {
-      lassign $entry late port edge
-      puts [format "read_views: late %s of %s at %s is %.3f ps before the flat arrival" $edge $port $corner [expr {-$late}]]
-    }
-    if {[llength $later] || [llength $earlier]} {
-      incr failures
+      set names [lsort [dict keys [dict get $outputs $corner $point]]]
+      if {$first eq ""} {
+        set first $names
+      } elseif {$names ne $first} {
+        puts "read_views: the outputs at $corner differ between clock slews and loads"
+        incr failures
+      }
+      if {[llength $single]} {
+        puts "read_views: [llength $single] outputs at $corner, $clock_slew ps and $load fF have one source only, first [lindex $single 0]"
+        incr failures
+      }
+      if {!$bits} {
+        puts "read_views: no output bit compared at $corner, $clock_slew ps and $load fF"
+        incr failures
+        continue
+      }
+      lassign $worst_early early port edge
+      set early_text [format "%.3f (%s %s), %d later" $early $port $edge [llength $later]]
+      lassign $worst_late late port edge
+      set late_text [format "%.3f (%s %s), %d earlier" $late $port $edge [llength $earlier]]
+      puts [format "%-6s %5s %5s %5d  %-40s %s" $corner $clock_slew $load $bits $early_text $late_text]
+      foreach entry [lrange [lsort -decreasing -real -index 0 $later] 0 4] {
+        lassign $entry early port edge
+        puts [format "read_views: early %s of %s at %s, %s ps, %s fF is %.3f ps after the flat arrival" \
+          $edge $port $corner $clock_slew $load $early]
+      }
+      foreach entry [lrange [lsort -increasing -real -index 0 $earlier] 0 4] {
+        lassign $entry late port edge
+        puts [format "read_views: late %s of %s at %s, %s ps, %s fF is %.3f ps before the flat arrival" \
+          $edge $port $corner $clock_slew $load [expr {-$late}]]
+      }
+      if {[llength $later] || [llength $earlier]} {
+        incr failures
+      }
     }
   }
 
-  # Every data input bit's checks in the model against the flat requirement without uncertainty.
-  # A model check below the flat one fails, and so does a figure that one side has and the other
-  # lacks. In the func mode scan_en is held by case analysis, and the resets have no hold relation.
+  # Every data input bit's checks in the model against the flat requirement without uncertainty,
+  # at every data and clock slew. A model check below the flat one fails, and so does a figure that
+  # one side has and the other lacks. In the func mode scan_en is held by case analysis, and the
+  # resets have no hold relation.
   set unchecked {setup {scan_en} hold {scan_en pix_rst_n reg_rst_n}}
   puts ""
   puts "input checks (ps): the models' setup and hold against the flat requirement with on-chip"
-  puts "variation and without uncertainty, at every data input bit and edge"
-  puts [format "%-6s %5s  %-40s %s" corner bits "setup, lowest model - flat" "hold, lowest model - flat"]
+  puts "variation and without uncertainty, at every data input bit and edge, for each slew at the"
+  puts "data ports and at the clock ports (ps)"
+  puts [format "%-6s %5s %5s %5s  %-40s %s" corner data clock bits "setup, lowest model - flat" "hold, lowest model - flat"]
   foreach corner {ss tt ff} {
-    if {![dict exists $checks $corner]} {
-      puts "read_views: no input checks at $corner"
-      incr failures
-      continue
+    set expected [concat {*}[lmap clock_slew $slews {lmap data_slew $slews {string cat $data_slew/$clock_slew}}]]
+    if {[dict exists $checks $corner]} {
+      foreach point [dict keys [dict get $checks $corner]] {
+        if {$point ni $expected} {
+          puts "read_views: input checks at $corner at data and clock slew $point, which is no bound point"
+          incr failures
+        }
+      }
     }
-    set texts {}
-    set below {}
-    set problems {}
-    foreach check {setup hold} {
-      set lowest {}
-      set low 0
-      set none {}
-      dict for {port found} [dict get $checks $corner] {
-        if {![dict exists $found $check model] || ![dict exists $found $check flat]} {
-          lappend problems "$check of $port at $corner is missing from the [expr {[dict exists $found $check model] ? "flat netlist" : "model"}]"
-          continue
-        }
-        set model [dict get $found $check model]
-        set flat [dict get $found $check flat]
-        if {$model eq {none} || $flat eq {none}} {
-          if {$model ne $flat} {
-            lappend problems "$check of $port at $corner is [expr {$model eq {none} ? "missing from the model" : "missing from the flat netlist"}]"
-          } elseif {$port ni [dict get $unchecked $check]} {
-            lappend problems "$port at $corner has no $check check in the model or the flat netlist"
-          }
-          lappend none $port
-          continue
-        }
-        set model_keys [lsort [lmap entry $model {lrange $entry 0 1}]]
-        set flat_keys [lsort [lmap entry $flat {lrange $entry 0 1}]]
-        if {$model_keys ne $flat_keys} {
-          lappend problems "$check of $port at $corner is against {$model_keys} in the model and {$flat_keys} flat"
-          continue
-        }
-        foreach entry $model {
-          set kind [lrange $entry 0 1]
-          set other [lsearch -exact -inline -index 1 [lsearch -exact -all -inline -index 0 $flat [lindex $kind 0]] [lindex $kind 1]]
-          foreach edge {rise fall} model_value [lrange $entry 2 3] flat_value [lrange $other 2 3] {
-            if {$model_value eq "-" || $flat_value eq "-"} {
-              if {$model_value ne $flat_value} {
-                lappend problems "$check $edge of $port at $corner ($kind) is missing from the [expr {$model_value eq "-" ? "model" : "flat netlist"}]"
-              }
-              continue
-            }
-            set difference [expr {$model_value - $flat_value}]
-            if {$lowest eq "" || $difference < [lindex $lowest 0]} {
-              set lowest [list $difference $port $edge]
-            }
-            if {$difference < 0} {
-              lappend below [list $difference $check $port $edge]
-              incr low
-            }
-          }
-        }
-      }
-      foreach port [dict get $unchecked $check] {
-        if {$port ni $none} {
-          lappend problems "$port at $corner has a $check check, none expected"
-        }
-      }
-      if {$lowest eq ""} {
-        lappend problems "no $check figure compared at $corner"
-        lappend texts none
+    foreach point $expected {
+      lassign [split $point /] data_slew clock_slew
+      set where "$corner, $data_slew and $clock_slew ps"
+      if {![dict exists $checks $corner $point]} {
+        puts "read_views: no input checks at $where"
+        incr failures
         continue
       }
-      lassign $lowest difference port edge
-      lappend texts [format "%.3f (%s %s), %d below" $difference $port $edge $low]
-    }
-    puts [format "%-6s %5d  %-40s %s" $corner [dict size [dict get $checks $corner]] {*}$texts]
-    foreach entry [lrange [lsort -increasing -real -index 0 $below] 0 9] {
-      lassign $entry difference check port edge
-      puts [format "read_views: model %s %s of %s at %s is %.3f ps below the flat requirement" $check $edge $port $corner [expr {-$difference}]]
-    }
-    foreach problem [lrange $problems 0 9] {
-      puts "read_views: $problem"
-    }
-    if {[llength $problems] > 10} {
-      puts "read_views: and [expr {[llength $problems] - 10}] more at $corner"
-    }
-    if {[llength $problems] || [llength $below]} {
-      incr failures
+      set texts {}
+      set below {}
+      set problems {}
+      foreach check {setup hold} {
+        set lowest {}
+        set low 0
+        set none {}
+        dict for {port found} [dict get $checks $corner $point] {
+          if {![dict exists $found $check model] || ![dict exists $found $check flat]} {
+            lappend problems "$check of $port at $where is missing from the [expr {[dict exists $found $check model] ? "flat netlist" : "model"}]"
+            continue
+          }
+          set model [dict get $found $check model]
+          set flat [dict get $found $check flat]
+          if {$model eq {none} || $flat eq {none}} {
+            if {$model ne $flat} {
+              lappend problems "$check of $port at $where is [expr {$model eq {none} ? "missing from the model" : "missing from the flat netlist"}]"
+            } elseif {$port ni [dict get $unchecked $check]} {
+              lappend problems "$port at $where has no $check check in the model or the flat netlist"
+            }
+            lappend none $port
+            continue
+          }
+          set model_keys [lsort [lmap entry $model {lrange $entry 0 1}]]
+          set flat_keys [lsort [lmap entry $flat {lrange $entry 0 1}]]
+          if {$model_keys ne $flat_keys} {
+            lappend problems "$check of $port at $where is against {$model_keys} in the model and {$flat_keys} flat"
+            continue
+          }
+          foreach entry $model {
+            set kind [lrange $entry 0 1]
+            set other [lsearch -exact -inline -index 1 [lsearch -exact -all -inline -index 0 $flat [lindex $kind 0]] [lindex $kind 1]]
+            foreach edge {rise fall} model_value [lrange $entry 2 3] flat_value [lrange $other 2 3] {
+              if {$model_value eq "-" || $flat_value eq "-"} {
+                if {$model_value ne $flat_value} {
+                  lappend problems "$check $edge of $port at $where ($kind) is missing from the [expr {$model_value eq "-" ? "model" : "flat netlist"}]"
+                }
+                continue
+              }
+              set difference [expr {$model_value - $flat_value}]
+              if {$lowest eq "" || $difference < [lindex $lowest 0]} {
+                set lowest [list $difference $port $edge]
+              }
+              if {$difference < 0} {
+                lappend below [list $difference $check $port $edge]
+                incr low
+              }
+            }
+          }
+        }
+        foreach port [dict get $unchecked $check] {
+          if {$port ni $none} {
+            lappend problems "$port at $where has a $check check, none expected"
+          }
+        }
+        if {$lowest eq ""} {
+          lappend problems "no $check figure compared at $where"
+          lappend texts none
+          continue
+        }
+        lassign $lowest difference port edge
+        lappend texts [format "%.3f (%s %s), %d below" $difference $port $edge $low]
+      }
+      puts [format "%-6s %5s %5s %5d  %-40s %s" $corner $data_slew $clock_slew [dict size [dict get $checks $corner $point]] {*}$texts]
+      foreach entry [lrange [lsort -increasing -real -index 0 $below] 0 4] {
+        lassign $entry difference check port edge
+        puts [format "read_views: model %s %s of %s at %s is %.3f ps below the flat requirement" $check $edge $port $where [expr {-$difference}]]
+      }
+      foreach problem [lrange $problems 0 4] {
+        puts "read_views: $problem"
+      }
+      if {[llength $problems] > 5} {
+        puts "read_views: and [expr {[llength $problems] - 5}] more at $where"
+      }
+      if {[llength $problems] || [llength $below]} {
+        incr failures
+      }
     }
   }
 
@@ -720,7 +802,7 @@ if {$part eq "abstract"} {
     puts "read_views: FAIL, $failures sessions or figures failed"
     exit 1
   }
-  puts "read_views: PASS, every view read back at SS, TT and FF with every object matched, models bounded by flat timing at every port bit"
+  puts "read_views: PASS, every view read back at SS, TT and FF with every object matched, models bounded by flat timing at every port bit, load and slew"
   exit 0
 }
 note done
