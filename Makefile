@@ -101,7 +101,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 
 # repair of what the extracted wires still miss, with incremental routing of the touched nets
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc $<,ECO_SETUP_MARGIN ECO_HOLD_MARGIN GRT_ADJUSTMENT THREADS)
+	$(call stamp,flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc $<,ECO_SETUP_MARGIN ECO_HOLD_MARGIN GRT_ADJUSTMENT THREADS)
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
@@ -234,7 +234,7 @@ $(ECO_BUILD)/patched.odb: $(ECO_BUILD)/patched.stamp
 
 # the 1.0 post-route repair on extracted wires, for the margins that the base keeps
 $(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/patched.odb FORCE
-	$(call stamp,flow/eco.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc $<,ECO_SETUP_MARGIN ECO_HOLD_MARGIN GRT_ADJUSTMENT THREADS)
+	$(call stamp,flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc $<,ECO_SETUP_MARGIN ECO_HOLD_MARGIN GRT_ADJUSTMENT THREADS)
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.stamp
 	BUILD_DIR=$(ECO_BUILD) ECO_INPUT=$(ECO_BUILD)/patched.odb $(OPENROAD) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \

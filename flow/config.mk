@@ -63,10 +63,12 @@ export GRT_ADJUSTMENT = 0.25
 
 # post-route repair on extracted wires (ps). the hold margin is kept for the chip's flat timing, in which
 # a block's internal hold reads a few picoseconds worse than alone; route-5 left +2.7 ps at FF. the
-# hold repair aims 1 ps above the 5 ps goal of signoff/jorhat_fre.toml: in rel-18 it reached +5.01 ps on
-# the extraction before its detailed route, and the new buffers' wires left +4.9 ps (sign-off 4.91).
+# routes of the new hold buffers take back up to 1.5 ps: in rel-18 the repair reached +5.01 ps and
+# sign-off read +4.91 against the 5 ps goal of signoff/jorhat_fre.toml, and in rel-21 it reached
+# +6.6 ps and the extraction after the route +5.1 ps. Aiming at 8 ps keeps 1.5 ps above 6; rel-21's
+# extraction had 6 endpoints below 8 ps.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 6
+export ECO_HOLD_MARGIN = 8
 
 # goal of the layout check (scripts/check_layout.tcl): hold buffers in the final database. 1.1 held
 # 3,353, four in five on scan hops. With the chains stitched along the built tree and the hold delay

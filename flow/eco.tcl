@@ -10,26 +10,7 @@ read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-# extracted wires
-# Extraction runs in a session of its own: it drops the router's patches from the database in memory,
-# and the detailed router then finds hundreds of thousands of violations at them. Its parasitics are
-# read for each corner, because two corners are loaded.
-proc extract {db spef} {
-  exec env DB=$db SPEF=$spef openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl >@stdout 2>@stderr
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc misses {label} {
-  set figures [dict create \
-    setup [worst_slack -max] setup_tns [total_negative_slack -max] \
-    hold [worst_slack -min] hold_tns [total_negative_slack -min] \
-    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]]
-  puts [format "eco %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f), slew %d, capacitance %d" \
-    $label {*}[dict values $figures]]
-  return $figures
-}
+source flow/eco_timing.tcl
 
 extract $input $build/eco_before.spef
 set before [misses before]
@@ -124,23 +105,22 @@ foreach name [dict keys $touched] {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $placed]}] cells added, $changed_cells new, resized or moved, [dict size $touched] nets touched, $removed wires removed"
 
 # routing of the touched nets
+# Each detailed route runs in a session of its own. The router can stop on a pin of an untouched
+# cell that it finds without an access point (DRT-1231, rel-21), and a second route in the session
+# that stopped left 59 spacing violations on clock nets beside the rails. The route session then
+# removes the wires of every net on that cell and writes the database for a fresh session.
 global_route -end_incremental -allow_congestion -congestion_report_file $build/eco_congestion.rpt
-set route_args [list -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args
+write_db $build/eco_repaired.odb
 
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
+set route_input $build/eco_repaired.odb
+for {set attempt 1} {1} {incr attempt} {
+  set code [catch {exec env ECO_ROUTE_INPUT=$route_input ECO_ROUTE_RETRY=$build/eco_retry_$attempt.odb \
+    ECO_OUTPUT=$output openroad -exit -no_init -threads $::env(THREADS) flow/eco_route.tcl >@stdout 2>@stderr} message]
+  if {!$code} {
+    break
+  }
+  if {$attempt >= 3 || ![file exists $build/eco_retry_$attempt.odb]} {
+    error "eco route failed: $message"
+  }
+  set route_input $build/eco_retry_$attempt.odb
 }
-check_antennas -report_file $build/eco_antennas.rpt
-
-write_db $output
-
-# timing after
-extract $output $build/eco_after.spef
-misses after
-report_checks -path_delay min -corner ff -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
-report_checks -path_delay max -corner ss -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
-report_design_area
