@@ -256,8 +256,8 @@ Clock tree
 ----------
 
 ``pix_clk`` clocks the datapath, the nine macros and the nineteen clock gates.
-It enters at the middle of the south edge, 69 um from the die centre, where a
-west-edge entry would be 103 um away. The tree is built by the tree builder
+It enters at the middle of the south edge, 66 um from the die centre, where a
+west-edge entry would be 98 um away. The tree is built by the tree builder
 from the pin rather than as a hand-built trunk, which leaves the gated
 branches unbalanced. ``reg_clk`` enters on the north edge at the west end of
 the register port pins and has a small separate tree over the register port,

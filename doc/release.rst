@@ -269,6 +269,17 @@ current sources (``SRC`` below).
      - ``python3 SRC/scripts/build_digest.py --check SRC/runs/digests-1.1.txt``,
        and the 1.0.1 list for the base
 
+Release 1.2 is rebuilt from a clean clone of ``e6d15be``, whose flow inputs
+equal those of ``aed83e6`` that rel-20 built, by one ``make -k signoff``.
+The digest list came later, so the check is
+``python3 SRC/scripts/build_digest.py --check SRC/runs/digests-1.2.txt`` in
+the clone's root, and rel-19 passed it (5 of 5). Release 1.2 was signed off
+under the limits of its own commit, with the die at most 28,367 um². Its
+``signoff/jorhat_fre.limits.toml`` is not the locked one of later releases
+(the die at most 25,800 um²), so a sign-off run in that clone today fails its
+``lock`` item, as ``signoff lock`` there shows, and its layout check waives the
+utilization of 48.1% by the setting of that commit.
+
 Between ``b5cac57`` and the last commit before the fold, the RTL, the
 constraints, ``flow/config.mk`` and the stage scripts are equal, and only the
 views, ECO and digest scripts change. The bounded timing models of 1.0.1 are

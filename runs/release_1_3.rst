@@ -1,0 +1,169 @@
+==========================
+Release 1.3: layout runs
+==========================
+
+Release 1.3 is the 1.2 design in an outline of its own, sized for the 54%
+utilization of the requirements. The RTL, the constraints and every flow
+setting but the floorplan's are those of 1.2. Every run was on 8 threads.
+
+Outline
+=======
+
+Release 1.2 kept the outline of release 1.0, which was sized for 1.0's larger
+cells. The small-cell mapping of 1.2 left it at 46.8% placed and 48.1% routed
+(rel-20), with the north-east and south-east of the predictor half empty.
+The core is now computed from the synthesized netlist with the growth that
+rel-18 and rel-20 measured (``doc/physical.rst``, *Outline*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rel-20 (1.2)
+     - Source
+   * - Synthesized cells
+     - 6,372.9 um²
+     - ``flow/floorplan.tcl`` on ``synth.v``
+   * - Placed cells, taps and macros
+     - 12,593.9 um²
+     - ``place.odb``
+   * - Routed cells, taps and macros
+     - 12,948.9 um² (cells 7,339.2)
+     - ``final.odb``; rel-18: cells 7,339.1
+   * - Growth, synthesized to routed cells
+     - 1.152
+     - ``FP_GROWTH``
+   * - Placed over routed area
+     - 0.9726
+     - placed range of the layout check
+
+At 54% and 3:2 this gives a core 127.44 um high (59 steps of 2.16 um) and
+191.16 um wide, and a die of 195.48 x 131.76 um, 25,756 um², within the
+specification's 25,800 um². The floorplan, pins, bump map and grid are placed
+by the same scripts, which find every macro and port by query, so no
+coordinate was typed in. The macro columns keep their 12.1 um channels, the
+bump map keeps nine ``VDD`` and eight ``VSS`` bumps, and the closest edge pins
+stand 1.06 um apart on the west edge (two M4 tracks are 0.096 um).
+
+Trial-21a
+=========
+
+The first run of the new outline went from 1.2's synthesized netlist to
+global route (``make grt`` in a scratch build of commit ``117121a`` with the
+outline settings, 10 min 55 s). Each stage was read before the next was
+judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Trial-21a
+     - Rel-20 (1.2 outline)
+   * - Placement: utilization, setup on estimates
+     - 52.1%, +29.6 ps
+     - 46.8%, +7.0 ps
+   * - Tree: ``pix_clk`` insertion and skew at SS (flow estimate)
+     - 295.9 ps, 67.0 ps
+     - 282.9 ps, 58.8 ps
+   * - Tree: setup and hold before repair
+     - -93.8 ps, -62.3 ps (924 hold endpoints)
+     - -53.2 ps, -49.2 ps (794)
+   * - Tree: hold buffers inserted
+     - 510
+     - 426
+   * - Global route: overflow
+     - 0 (M2 35.2%, M3 29.5%, M4 14.8% of tracks)
+     - 0
+   * - Global route: setup, hold after repair
+     - +9.6 ps, +10.0 ps
+     - +10.3 ps, +10.0 ps
+   * - Global route: hold buffers in the database
+     - 870
+     - 761
+   * - Global route: cells, taps and macros
+     - 13,054 um² (53.6%)
+     - 12,948 um² (48.1%)
+
+The placement fills the core evenly, with the densest routing over the
+predictors in the east half, and global routing found no overflow on any
+layer. The tree is 13 ps longer and 8 ps wider at SS, so more endpoints
+needed hold repair at the tree stage, and the hold-buffer count rose by about
+110, still below the goal of 900.
+
+Setup after global route was +9.6 ps against the 10 ps margin. The log shows
+the cause: repair ended at +10.1 ps on
+``g_lane[0].u_chroma_pred/s10_parts[106]``, and the 63 hold buffers placed
+after it, with their legalization and incremental routes, took 0.5 ps back::
+
+   final |  0 |  31 |  63 |  1 |  2 |  +0.0% |  10.098 |  0.0 |  0.0 |  0 | g_lane\[0\].u_chroma_pred/s10_parts\[106\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 63 hold buffers.
+   worst slack max 9.6
+
+``flow/grt.tcl`` now repairs setup once more after the hold repair when the
+estimate lies below the margin. The stage alone, run again on the same tree
+database, ended at +10.2 ps setup and +10.0 ps hold, with the same area.
+
+Rel-21
+======
+
+One ``make -k signoff SIGNOFF_ARGS=--record`` from a clean clone of commit
+``bd30d87``. Every stage database up to global route equalled trial-21a's
+byte for byte. Detailed routing ended with no violation in 28 min 23 s, at
+21.6 GB. Before the post-route repair, the extraction gave setup +33.9 ps
+and hold +2.1 ps, and the repair added 4 hold buffers. Its detailed route
+then stopped during pin access::
+
+   [ERROR DRT-1231] Pin u_cdf/u_build.low_count\[14\]$_DFFE_PP_/SE does not have access point
+   Error: eco.tcl, 129 DRT-1231
+
+The pin belongs to a flop that the repair did not touch. A hold buffer
+legalized beside it changed the flop's neighbourhood, and the router found
+no access point that the existing wires left free. ``flow/eco.tcl`` now
+catches the error, reads the pins that it names, removes the wires of every
+net on their cells and routes again, up to three times. The sign-off and the
+checks after the ECO stage did not run (``make -k`` went on with the
+four-state check on the RTL alone, which passed).
+
+Rel-21b
+-------
+
+The same build went on with that fix in the work tree (``make -k signoff``
+without ``--record``, from the route database). The failed route had taken
+4 minutes; the second, in the same session after the wires of the flop's five
+nets were removed, found an access point for every pin but ended with 59
+violations that no later iteration removed (56 metal spacing on M1 and M2,
+3 shorts), spread over the die between clock nets (``clknet_0_reg_clk``,
+``pix_clk_regs``, ``clknet_0_u_linebuf/pack_clk``) and the ``VDD`` and
+``VSS`` rails, none of them near the flop. The repair's +6.6 ps of hold
+before the route came out at +5.1 ps after it.
+
+The sign-off of that database failed on two items. ``record`` failed on the
+outline and wire length, which ``--record`` renews. ``rtl`` failed as in
+rel-16: 80 registers of the RTL (``g_lane[1].u_chroma_pred.phase[12]`` among
+them) and the 157 register clones without a partner, and every difference
+through them. Every other check passed: setup +33.9 ps, hold +5.09 ps at FF,
+62.92 mW, drop 2.32%, the sampled DRC clean.
+
+Trial-21c
+---------
+
+``flow/eco.tcl`` now runs each detailed route of the repair in a session of
+its own (``flow/eco_route.tcl``). A route that stops on a pin without an
+access point removes the wires of every net on that cell, writes the
+database and exits, and the next route starts from that database in a fresh
+session, at most three times. The hold repair aims at 8 ps
+(``ECO_HOLD_MARGIN``), since the route had taken 1.5 ps back in rel-21.
+
+On a copy of rel-21's route database, with the flow files of the release
+commit, the first route session stopped on the same pin, and the second
+routed clean::
+
+   [ERROR DRT-1231] Pin u_cdf/u_build.low_count\[14\]$_DFFE_PP_/SE does not have access point
+   eco: wires of net559 removed for u_cdf/u_build.low_count\[14\]$_DFFE_PP_/SE
+   [INFO DRT-0199]   Number of violations = 0.
+   eco after: setup 33.8 ps (tns 0.0), hold 5.3 ps (tns 0.0), slew 0, capacitance 0
+
+The repair reached +8.03 ps on the extraction before the route, and the
+macro data pin ``g_lane[1].u_reshape/u_half1.u_mem/wd_in[30]`` came out at
++5.3 ps after it. ``rtl`` on the placed database of the same build passed
+6 of 6.
