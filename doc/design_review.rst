@@ -142,7 +142,11 @@ A run marked planned does not exist yet.
        (``scripts/check_layout.tcl``). Run route-3, on the outline derived
        from route-2, routed at 55.2%. The outline derived again from route-3
        (200.88 x 133.92 um core) routed at 53.5% in route-4 and 52.0% in
-       route-6, with fewer hold buffers (``runs/route.rst``).
+       route-6, with fewer hold buffers (``runs/route.rst``). Release 1.2's
+       smaller cells left that outline at 48.1%; release 1.3 computes the core
+       from the synthesized netlist with 1.2's growth of 1.152 (191.16 x
+       127.44 um core), and the layout check holds the routed database to
+       52.5% to 54% (``runs/release_1_3.rst``).
    * - DR-10
      - Truncating each coefficient product while all seven are summed in
        carry-save form loses the carry out of the dropped bits, one LSB per

@@ -2,16 +2,16 @@
 Integration notes
 =================
 
-``jorhat_fre`` is delivered as one hard instance of 205.20 x 138.24 um on
-ASAP7, with a core of 200.88 x 133.92 um set 2.16 um inside the die edge. It
+``jorhat_fre`` is delivered as one hard instance of 195.48 x 131.76 um on
+ASAP7, with a core of 191.16 x 127.44 um set 2.16 um inside the die edge. It
 holds nine fakeram macros and runs on two asynchronous clocks, ``pix_clk`` at
 0.941 ns and ``reg_clk`` at 4.0 ns. The floorplan, pin plan, power grid and
 clock tree are described and their sizes derived in the Jorhat-FRE
 specification, section *Physical design*. The ports, the register map and the
 start-up order are in the Jorhat-FRE interface manual.
 
-The measured figures below come from run route-6 (commit ``66a8fde``), the
-sign-off of release 1.0. A figure marked as an estimate rests on the fakeram
+The measured figures at the end come from run rel-22 (commit ``5ac5713``),
+the sign-off of release 1.3. A figure marked as an estimate rests on the fakeram
 views, which have a typical Liberty only, an abstract and no layout.
 
 Release 1.1
@@ -43,7 +43,17 @@ domain's synchronizer of ``pix_rst_n`` and the register behind it): the
 chip's test program takes the order from the view ``jorhat_fre_scan.txt`` of
 the 1.2 views. ``pix_rst_n`` must be low whenever ``pix_clk`` starts (below).
 Its power in the odd-line window is 62.71 mW at TT and its drop 2.46% on
-``VDD`` (estimates). Release 1.2 is signed off (``doc/release.rst``) and replaces 1.1 as the hand-off.
+``VDD`` (estimates). Release 1.2 is signed off (``doc/release.rst``), in the 205.20 x 138.24 um outline of 1.0.1.
+
+Release 1.3 has the function, ports, pin order, clocks and scan chains of
+1.2 in a smaller outline, 195.48 x 131.76 um, sized for 54% utilization.
+The chip must place it again: the abstract, the pin centres and the bump
+positions below are new, and the chip's grid must meet the new bumps. Its
+mean clock arrivals at the registers, from the sign-off of run rel-22, are
+227.3, 173.7 and 146.7 ps for ``pix_clk`` and 131.1, 99.4 and 82.9 ps for ``reg_clk`` at SS, TT and
+FF. Its power in the odd-line window is 62.92 mW at TT and its drop 2.32% on ``VDD`` and 2.21% on ``VSS``
+(estimates). The hand-off models are bounded over a range of port loads and
+slews (below). Release 1.3 replaces 1.2 as the hand-off (``doc/release.rst``).
 
 Views
 =====
@@ -316,34 +326,34 @@ Measured figures
 
    * - Figure
      - Budget
-     - Route-6
+     - Rel-22
    * - ``pix_clk`` insertion at SS, TT, FF
      - at most 350 ps
-     - 282.6, 228.2, 203.6 ps, estimate
+     - 298.9, 232.7, 202.6 ps, estimate
    * - ``pix_clk`` skew at SS, TT, FF
      - within 80 ps
-     - 48.3, 51.4, 58.3 ps, estimate
-   * - ``reg_clk`` insertion and skew
+     - 71.1, 64.1, 64.5 ps, estimate
+   * - ``reg_clk`` insertion and skew at SS
      - 350 ps, 80 ps
-     - 155.9 ps and 15.7 ps at SS, 120.6 ps and 15.1 ps at TT, 102.8 ps and 15.4 ps at FF, estimate
+     - 148.6 ps and 14.4 ps, estimate
    * - Mean clock arrival at the registers, the reference of the port budgets
      -
-     - ``pix_clk`` 233.8, 178.8, 151.4 ps and ``reg_clk`` 135.6, 103.1, 86.5 ps at SS, TT, FF
+     - ``pix_clk`` 227.3, 173.7 and 146.7 ps and ``reg_clk`` 131.1, 99.4 and 82.9 ps at SS, TT, FF
    * - Port registers from the mean arrival
      - within 47 ps
-     - 35.0 ps at most, at FF
+     - 38.1 ps at most
    * - Power in the odd-line window at TT
      - no limit
-     - 80.3 mW, estimate
-   * - Static drop, ``VDD`` and ``VSS``
+     - 62.92 mW, estimate
+   * - Static drop, worst rail
      - within 3% each
-     - 2.64% and 2.46%, estimate
-   * - Drop left to the chip, ``VDD`` and ``VSS``
+     - 2.32% on ``VDD`` and 2.21% on ``VSS``, estimate
+   * - Drop left to the chip
      - 3% less the block's
-     - 0.36% and 0.54%, estimate
+     - 0.68% on ``VDD`` and 0.79% on ``VSS``, estimate
    * - Scan chain lengths
-     - 
-     - 1,000 or 1,001 flops on each ``pix_clk`` chain, 1,010 on ``reg_clk``
+     -
+     - 1,000 or 1,001 flops on each ``pix_clk`` chain, 1,013 on ``reg_clk``
    * - Shift time of one load at 100 MHz
-     - 
-     - 10.1 us, set by the 1,010 flops of chain 7
+     -
+     - 10.1 us, set by the 1,013 flops of chain 7

@@ -415,9 +415,13 @@ extraction is the same at every corner.
      - 10 ps (``SETUP_MARGIN``)
      - for the wires that routing adds
    * - Hold margin of repair
-     - 20 ps (``HOLD_MARGIN``)
+     - 10 ps (``HOLD_MARGIN``)
      - the extracted wires cost port paths 13 ps at FF against the flow's
        estimate in run route-1
+   * - Hold margin of the post-route repair
+     - 8 ps (``ECO_HOLD_MARGIN``)
+     - the routes of its new buffers took 1.5 ps back in rel-21, and the
+       goal is +5 ps
    * - Slew and capacitance margin of repair
      - 20% (``SLEW_MARGIN``)
      - run route-1 left 53 pins of one 95-load net 22% over the slew limit
@@ -428,72 +432,76 @@ extraction is the same at every corner.
 Budgets against measured figures
 --------------------------------
 
-The measured figures come from run route-6 (``make -k signoff`` from a clean
-clone of commit ``66a8fde``, records in ``runs/``). Timing figures come from
-the sign-off's extraction, and the clock figures from ``scripts/check_clock.tcl``
-on the sign-off's parasitics of each corner.
-A figure marked as an estimate rests on the typical-only fakeram views, through
-the macros' timing, their stated power or their clock pin load.
+The measured figures come from run rel-22 (``make -k signoff`` from a clean
+clone of commit ``5ac5713``, records in ``runs/release_1_3.rst``). Timing
+figures come from the sign-off's extraction, and the clock figures from
+``scripts/check_clock.tcl`` on the sign-off's parasitics of each corner.
+A figure marked as an estimate rests on the typical-only fakeram views,
+through the macros' timing, their stated power or their clock pin load.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Budget
-     - Route-6
+     - Rel-22
      - Source
    * - Utilization, routed
-     - 54%
-     - 52.0%
+     - 52.5% to 54%
+     - 53.59%
      - layout check
    * - Die area
-     - at most 28,367 um²
-     - 28,367 um²
+     - at most 25,800 um²
+     - 25,756 um²
      - sign-off record
    * - Setup, worst slack, both modes
-     - at least 0
-     - +22.6 ps, estimate
+     - at least 0, goal +10 ps
+     - +33.8 ps, estimate
      - sign-off
    * - Hold, worst slack at SS, TT and FF, both modes
-     - at least 0
-     - +5.9 ps at FF, estimate
+     - at least 0, goal +5 ps
+     - +5.3 ps at FF, estimate
      - sign-off
    * - ``pix_clk`` insertion at SS, TT, FF
      - at most 350 ps
-     - 282.6, 228.2, 203.6 ps, estimate
+     - 298.9, 232.7, 202.6 ps, estimate
      - clock check
    * - ``pix_clk`` skew at SS, TT, FF
      - within 80 ps
-     - 48.3, 51.4, 58.3 ps, with every macro clock pin inside the register spread, estimate
+     - 71.1, 64.1, 64.5 ps, estimate
      - clock check
    * - ``reg_clk`` insertion and skew at SS
      - 350 ps, 80 ps
-     - 155.9 ps, 15.7 ps, estimate
+     - 148.6 ps and 14.4 ps, estimate
      - clock check
    * - Port registers from the mean arrival
      - within 47 ps
-     - 35.0 ps at most, at FF
+     - 38.1 ps at most
      - sign-off ``clocks``
-   * - Static drop, VDD and VSS
+   * - Static drop, worst rail
      - within 3% each
-     - 2.64%, 2.46%, at the lane 1 histogram regfile, fed at the bumps, estimate
+     - 2.32% on ``VDD`` and 2.21% on ``VSS``, fed at the bumps, estimate
      - sign-off ``ir``
    * - Power in the odd-line window at TT
-     - no limit
-     - 80.3 mW, estimate
+     - goal at most 70 mW
+     - 62.92 mW, estimate
      - sign-off ``power``
    * - Predictor register fanout
      - at most 24 sinks
-     - 24, with 155 clones of 110 registers
+     - 24 at most, 0 of 2,831 registers over
      - fanout check
    * - Scan chains
      - 8 chains, 7 on ``pix_clk`` and 1 on ``reg_clk``
-     - 1,000 or 1,001 flops on each ``pix_clk`` chain, 1,010 on ``reg_clk``,
+     - 1,000 or 1,001 flops on each ``pix_clk`` chain, 1,013 on ``reg_clk``,
        shift simulation of all eight passes
      - ``scripts/scan_shift.py``
    * - SLVT share
      - at most 25% of cells
-     - 1.25% (729 of 58,337 cells)
+     - 1.15% (661 of 57,234)
+     - layout check
+   * - Hold buffers
+     - goal at most 900
+     - 878, 89.3 um2 (867 ``HB4xp67``, 11 ``BUFx2``)
      - layout check
    * - Routing layers
      - signals on M1 to M7, M8 and M9 power only

@@ -238,6 +238,29 @@ Limits of 1.1, beside those of 1.0 that remain:
 - The new cones carry synthesis sizes. The lane 0 base-layer luma path is
   the block's worst setup path, at +17.7 ps.
 
+Release 1.3
+===========
+
+Release 1.3 is the design of 1.2 in an outline of its own: core 191.16 x
+127.44 um in a 195.48 x 131.76 um die (25,756 um²), sized for the 54%
+utilization of the requirements from 1.2's measured growth. The RTL is that
+of 1.2. The flow changes in the floorplan (the core computed from the
+synthesized netlist), one more setup repair at global route, the post-route
+repair's routes in sessions of their own with hold aimed at 8 ps, and the
+hand-off models, which are bounded over port loads of 1 to 20 fF and slews of
+0 to 50 ps. Run rel-22 built it from a clean clone of commit ``5ac5713``
+with one ``make -k signoff SIGNOFF_ARGS=--record`` on 8 threads, and its
+sign-off and own checks ran in the same run (``runs/release_1_3.rst``).
+``runs/digests-1.3.txt`` holds its final views' digests. @REBUILD13@
+
+The sign-off run of rel-22 ended in **SIGNOFF OPEN**: 28 checks passed and ``rtl`` open on its ``tool:`` row (``signoff/pending``; ``equiv`` and ``rtl`` on the placed database stand in), so 1.3 is not signed off by the command's own verdict. Every own check passed. Against 1.2
+it has 53.59% routed against 48.1% routed, a die of 25,756 against 28,367 um²,
+62.92 mW against 62.71 mW in the odd-line window at TT (estimates),
+878, 89.3 um2 (867 ``HB4xp67``, 11 ``BUFx2``) hold buffers against 768, 7,456.3 um² of cells against 7,339.2, setup
++33.8 ps and hold +5.3 ps. Mean clock arrivals for balancing at the chip are
+227.3, 173.7 and 146.7 ps for ``pix_clk`` and 131.1, 99.4 and 82.9 ps for ``reg_clk`` at SS, TT and
+FF. The outline, the pins and the bumps are new (``doc/integration.rst``).
+
 Rebuilding released layouts
 ===========================
 

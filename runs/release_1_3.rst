@@ -167,3 +167,76 @@ The repair reached +8.03 ps on the extraction before the route, and the
 macro data pin ``g_lane[1].u_reshape/u_half1.u_mem/wd_in[30]`` came out at
 +5.3 ps after it. ``rtl`` on the placed database of the same build passed
 6 of 6.
+
+Rel-22
+======
+
+One ``make -k signoff SIGNOFF_ARGS=--record`` from a clean clone of commit
+``5ac5713`` on 8 threads, started at 09:31 and with the sign-off done at
+11:13. Every stage database up to the detailed route equalled rel-21's, and
+the post-route repair took the path of trial-21c: the first route session
+stopped on the same pin, the second routed clean::
+
+   [ERROR DRT-1231] Pin u_cdf/u_build.low_count\[14\]$_DFFE_PP_/SE does not have access point
+   [INFO DRT-0199]   Number of violations = 0.
+   eco after: setup 33.8 ps (tns 0.0), hold 5.3 ps (tns 0.0), slew 0, capacitance 0
+
+The sign-off::
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF OPEN jorhat_fre (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, record
+
+``rtl`` failed as on trial-21c, with the 80 unpartnered RTL registers and the
+157 clones, and stands open on its ``tool:`` row. ``equiv`` passed 6 of 6.
+``rtl`` on rel-22's own placed database (``signoff run`` with a copy of the
+configuration whose ``files.odb`` names ``place.odb``, ``--only rtl``, its own
+``--out``): @RTLPLACED@.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rel-22 (1.3)
+     - Rel-20 (1.2)
+   * - Setup at SS, hold at FF (sign-off)
+     - +33.8 ps, +5.3 ps
+     - +30.9 ps, +5.9 ps
+   * - Worst hold endpoint
+     - ``g_lane[1].u_reshape/u_half1.u_mem/wd_in[30]``
+     - 
+   * - Power in the odd-line window at TT (estimate)
+     - 62.92 mW
+     - 62.71 mW
+   * - Cell area, hold buffers
+     - 7,456.3 um², 878
+     - 7,339.2 um², 768
+   * - Utilization, routed and placed
+     - 53.59%, 52.11%
+     - 48.13%, 46.81%
+   * - Static drop, ``VDD`` and ``VSS`` (estimate)
+     - 2.32% and 2.21%, at the lane 1 histogram regfile
+     - 2.46% ``VDD``
+   * - ``pix_clk`` insertion and skew at SS
+     - 298.9 ps, 71.1 ps
+     - 277.5 ps, 61.3 ps
+   * - Port registers from the mean arrival
+     - 38.1 ps
+     - 
+   * - Wire length
+     - 293,588 um
+     - 287,760 um
+
+The drop peaks at the lane 1 histogram regfile in the north-west corner
+(16.2 mV on ``VDD`` at (6.34, 112.94) um), as in 1.2, and leaves 0.68 points
+of the 3% to the chip. The tree is longer and wider than 1.2's in the
+smaller outline: the latest sink is the clock pin of line-buffer bank 1 at
+SS, and the skew of 71.1 ps leaves 8.9 ps to the limit. Hold at FF keeps
+0.3 ps above the 5 ps goal, on a macro data pin whose fakeram view asks for
+50 ps of hold. Own checks: layout 9 of 9 on the final database (53.59%
+routed, 878 hold buffers), clock at SS, TT and FF, fanout 0 over 24, scan
+shift 8 of 8 against the stitching's order, four-state check 0 unknown on
+the RTL and the netlist. @VIEWS22@
+
+@REL23@

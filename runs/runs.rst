@@ -418,3 +418,47 @@ fakeram Liberty, which has a typical view only, is an estimate.
      - 7,339.2
      - 48.1%
      - ``release_1_2.rst``, ``power.rst``
+   * - trial-21a
+     - ``117121a`` with the 1.3 outline settings
+     - global route of the 1.3 outline (195.48 x 131.76 um): no overflow; setup 0.4 ps short of the margin after the hold repair, closed by one more setup repair (run again: +10.2 ps)
+     - +9.6 (flow estimate)
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 7,576 (cells and taps)
+     - 53.6%
+     - ``release_1_3.rst``
+   * - rel-21
+     - ``bd30d87``
+     - one ``make -k signoff SIGNOFF_ARGS=--record`` from a clean clone: detailed route clean in 28 min; the post-route repair's route stopped on DRT-1231 (a pin without an access point)
+     - +33.9 (extraction)
+     - 0
+     - +2.1 (extraction, before repair)
+     - 0
+     - 0 after route
+     - 7,455.8
+     - 53.6%
+     - ``release_1_3.rst``
+   * - rel-21b
+     - ``bd30d87`` with a retry in the same session
+     - sign-off: FAIL on ``rtl`` (tool, as in rel-16) and ``record``; the repair's second route left 59 spacing violations on clock nets
+     - +33.9 (sign-off)
+     - 0
+     - +5.09 (sign-off)
+     - 0
+     - 59 (router)
+     - 7,455.8
+     - 53.6%
+     - ``release_1_3.rst``
+   * - trial-21c
+     - ``f30a3f4`` flow on rel-21's route database
+     - post-route repair with its routes in fresh sessions: clean; ``rtl`` 3 of 6 on the final netlist, 6 of 6 on the placed one, ``equiv`` 6 of 6
+     - +33.8 (extraction)
+     - 0
+     - +5.3 (extraction)
+     - 0
+     - 0
+     - 
+     - 
+     - ``release_1_3.rst``

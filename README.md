@@ -11,7 +11,7 @@ a request and acknowledge register port on its own 250 MHz clock.
 
 ![layout](doc/images/layout.png)
 
-The routed block of release 1.2, run rel-20 (205.20 x 138.24 um die):
+The routed block of release 1.3, run rel-22 (195.48 x 131.76 um die):
 histogram regfiles on the west edge, the table pairs of lane 0 (south) and
 lane 1 (north), the line-buffer banks in the middle (bank 1 north, banks 0 and
 2 south), the predictors in the east half. `scripts/layout_picture.tcl` draws
@@ -19,81 +19,80 @@ it from the final database.
 
 ## Status
 
-Release 1.2 is the narrow-range design of 1.1 laid out in full from its
-sources, with power and area recovery. Run rel-20, one
+Release 1.3 is the design of release 1.2 in an outline of its own, sized for
+the 54% utilization of the requirements: core 191.16 x 127.44 um in a
+195.48 x 131.76 um die (25,756 um2, at most 25,800). The RTL, the constraints
+and the flow settings but the floorplan's are those of 1.2. Run rel-22, one
 `make -k signoff SIGNOFF_ARGS=--record` from a clean clone of commit
-`aed83e6` on 8 threads (sign-off and own checks at `e6d15be`, which changes
-only the layout check and its setting), gave **SIGNOFF PASS** with the pending
-list empty, and the record renewed (`runs/signoff.csv`).
+`5ac5713` on 8 threads, gave **SIGNOFF OPEN**, with the record renewed
+(`runs/signoff.csv`). 28 checks passed, and `rtl` is open on its `tool:` row in `signoff/pending` (below), so release 1.3 is not signed off by the sign-off command's own verdict. Every own check passed.
 
-- The narrow-range change of 1.1 is folded into `rtl/`, the model, the case
-  generator, every case and the documents (RTL freeze at `53fcf3b`, then the
-  macro clock gates of `d72be96` and the acknowledge fix of `5745b12`).
-- Where the power goes was recorded before any change (`runs/power.rst`, on
-  the 1.0.1 final database: 80.31 mW, macros 50.26, clock tree 7.53,
-  registers 9.87, logic 12.00, hold buffers 0.65; 3,351 hold buffers, 68% on
-  scan hops), and again for rel-16 and rel-20.
-- Changes: scan chains stitched again along the built clock tree, with the
-  intended order written by the stitching and held against the netlist by
-  `scripts/scan_shift.py` and the views; hold repair with the kit's hold
-  delay cells; each macro clock gated by its own enable (design review
-  R3-1 to R3-7); the logic mapped with the kit's small cells, `xp33`,
-  `xp25` and `xp2` still barred, for 600 ps (`doc/synthesis.rst`,
-  *Small cells*), the third attempt at the area goal after the hold changes
-  and a downsizing trial. Threshold-voltage swap had nothing to recover
-  (leakage 1.24 mW, most of it the macros').
-- The gate-level miss of rel-16 (`late_clock` from one random start) was
-  traced to the power-up state: the pixel domain, whose reset acts only
-  after its synchronizer, copied and acknowledged on its first edge, and the
-  register side ended the commit. The register side now takes the
-  acknowledge only after it has seen `pix_rst_n` released through its own
-  synchronizer (design review R4-1). Rel-16's netlist failed that run from 6
-  of 300 random starts; the fixed one from none of 2,000.
-- Every own check of rel-20: layout 9 of 9 on the final database (768 hold buffers, at most 900), clock at SS, TT and FF, predictor fanout, scan shift of all 8 chains against the stitching's order, four-state check on the RTL and the netlist, views and their read-back (`make -k signoff` exit 0, 2 h 02 min, 25.9 GB at the peak). CI's layout check on the placed database waives the utilization (below).
-- Rel-19, a second build (`make gds`) of the same sources on 8 threads,
-  from a clean clone through detailed route: every stage database from `synth.v` to `final.odb` and the scan order equal rel-20's byte for byte, and `scripts/build_digest.py --check runs/digests-1.2.txt` gave 5 of 5 (`runs/release_1_2.rst` says how the build was split to fit the memory).
-- CI (`.ci/run`) on a clean clone of `e6d15be` under `env -i` with an empty
-  HOME: passed in 15.1 minutes.
+- The floorplan computes the core from the synthesized netlist with the
+  growth that release 1.2 measured from synthesized to routed cells (1.152),
+  at 54% and 3:2, with the height on its 2.16 um step
+  (`doc/physical.rst`, *Outline*). Macros, pins, the clock entry, the scan
+  ports, the bump map and the grid are placed by query in the scripts for
+  the new outline. The first run to global route had no overflow, and setup
+  0.4 ps short of the 10 ps margin, which a setup repair after the hold
+  repair now closes (`runs/release_1_3.rst`).
+- The layout check holds the routed database to 52.5% to 54.0% and the
+  placed one to 51.0% to 52.5%, with no waiver, and adjacent edge pins to
+  two tracks of their layer. On release 1.2's final database it fails
+  (48.13% routed).
+- The post-route repair runs each detailed route in a session of its own: in
+  rel-21 the router stopped on a pin without an access point (DRT-1231), and
+  a second route in that session left 59 spacing violations. The hold repair
+  now aims at 8 ps.
+- The hand-off timing models are bounded by flat timing at 1, 5 and 20 fF on
+  every output and at 0 and 50 ps of slew at every input, clocks included
+  (`doc/integration.rst`, `runs/views.rst`).
+- @SECOND_BUILD@
+- CI (`.ci/run`) on a clean clone of `5ac5713` under `env -i` with an empty
+  HOME: passed in 15.2 minutes.
 
-| Target (specification, and the 1.2 goals) | Limit | 1.2 (rel-20, `aed83e6`) | 1.1 (rel-11, `4c44dd8`) |
+| Target (specification, and the 1.2 goals) | Limit | 1.3 (rel-22, `5ac5713`) | 1.2 (rel-20, `aed83e6`) |
 |---|---|---|---|
-| `pix_clk` setup at SS, 5% OCV, 28 ps uncertainty | 0.941 ns; goal +10 ps | +30.9 ps (sign-off) | +17.7 ps |
+| `pix_clk` setup at SS, 5% OCV, 28 ps uncertainty | 0.941 ns; goal +10 ps | +33.8 ps (sign-off) | +30.9 ps |
 | `reg_clk` | 4.0 ns | met (sign-off) | met |
-| Hold, both modes, every corner | >= 0; goal +5 ps at FF | +5.9 ps (sign-off) | +5.1 ps |
+| Hold, both modes, every corner | >= 0; goal +5 ps at FF | +5.3 ps (sign-off) | +5.9 ps |
 | Throughput, latency | 2 pixels a cycle, at most 20 cycles | 2.000, 18 (bench) | the same |
-| Coverage, mutants | 90%; 85% and 70% of mutants | 100% with three written exclusions; bars passed, five survivors, each with a proof (`scripts/mutants/prove.py`) | 100%; 27 of 30 and 19 of 20 |
-| Clock insertion, every register and macro clock pin | at most 350 ps | `pix_clk` 277.5 ps SS, 216.6 TT, 187.2 FF; `reg_clk` 148.8 ps SS | 284.1, 229.7, 205.0; 154.6 |
-| Clock skew, same pins | within 80 ps | `pix_clk` 61.3 ps SS, 53.1 TT, 50.0 FF; `reg_clk` 14.4 ps SS (`scripts/check_clock.tcl`) | 48.1, 53.1, 60.0; 14.5 |
-| Power in the odd-line window, TT | goal at most 70 mW | 62.71 mW (sign-off `power`, estimate) | 80.24 mW |
-| Cell area | goal at most 8,100 um2 | 7,339.2 um2 | 8,408 um2 |
-| Hold buffers | goal at most 900 | 768, 78.3 um2 (766 `HB4xp67`, 2 `BUFx2`) | 3,353 `BUFx2` |
-| Utilization | 54% | 48.1% routed, 46.8% placed (WAIVED in the layout check, below) | 52.1% |
-| Outline | 3:2, die at most 28,367 um2 | 205.20 x 138.24 um, 28,367 um2 | the same |
-| Static IR drop per rail | within 3% | 2.46% VDD (sign-off `ir`, estimate) | 2.64% |
-| SLVT share | at most 25% of cells | 1.18% (672 of 56,769) | 1.25% |
+| Coverage, mutants | 90%; 85% and 70% of mutants | 100% with three written exclusions; bars passed, five survivors, each with a proof (`scripts/mutants/prove.py`) | the same |
+| Clock insertion, every register and macro clock pin | at most 350 ps | `pix_clk` 298.9 ps SS, 232.7 TT, 202.6 FF; `reg_clk` 148.6 ps SS | 277.5, 216.6, 187.2; 148.8 |
+| Clock skew, same pins | within 80 ps | `pix_clk` 71.1 ps SS, 64.1 TT, 64.5 FF; `reg_clk` 14.4 ps SS (`scripts/check_clock.tcl`) | 61.3, 53.1, 50.0; 14.4 |
+| Power in the odd-line window, TT | goal at most 70 mW | 62.92 mW (sign-off `power`, estimate) | 62.71 mW |
+| Cell area | goal at most 8,100 um2 | 7,456.3 um2 | 7,339.2 um2 |
+| Hold buffers | goal at most 900 | 878, 89.3 um2 (867 `HB4xp67`, 11 `BUFx2`) | 768 |
+| Utilization | 54% | 53.59% routed, 52.11% placed | 48.1% routed, 46.8% placed (waived) |
+| Outline | 3:2, die at most 25,800 um2 (1.2: 28,367) | 195.48 x 131.76 um, 25,756 um2 | 205.20 x 138.24 um, 28,367 um2 |
+| Static IR drop per rail | within 3% | 2.32% on `VDD` and 2.21% on `VSS` (sign-off `ir`, estimate) | 2.46% |
+| SLVT share | at most 25% of cells | 1.15% (661 of 57,234) | 1.18% (672 of 56,769) |
 | Predictor register fanout | at most 24 sinks | 24 at most, 0 of 2,831 registers over (`scripts/check_fanout.tcl`) | the same |
-| Scan | 8 chains, 100 MHz shift | 7 on `pix_clk`, 1 on `reg_clk` (1,013 flops); all 8 shift and follow the stitching's order | placement order |
+| Scan | 8 chains, 100 MHz shift | 7 on `pix_clk`, 1 on `reg_clk` (1,013 flops); all 8 shift and follow the stitching's order | the same |
 | No unknown control output after reset | | 0 unknown cycles, RTL and netlist | the same |
-| Gate-level simulation, RTL equivalence | | `gatesim` 22 of 22, `rtl` 6 of 6, `equiv` 6 of 6 | passed |
-| Cells | about 50,000 | 55,200 synthesized, 56,769 placed (no taps or fill) | 54,523, 58,499 |
+| Gate-level simulation, RTL equivalence | | `gatesim` 22 of 22, `equiv` 6 of 6, `rtl` open (tool row; 6 of 6 on the placed database) | `gatesim` 22 of 22, `rtl` 6 of 6, `equiv` 6 of 6 |
+| Hand-off models | never optimistic | bounded at 3 loads and 2 slews, read back at SS, TT and FF | bounded at 5 fF and an ideal edge |
+| Cells | about 50,000 | 55,200 synthesized, 57,234 placed (no taps or fill) | 55,200, 56,769 |
 
 Open and weak points:
 
-- **Utilization**: the requirement asks for 54%. The outline is release
-  1.0's, frozen and bounded by the specification's die area; with 1.2's
-  smaller cells it holds 48.1% routed and 46.8% placed. The layout check
-  prints the placed figure, more than 6 points below the target, as WAIVED
-  (`UTILIZATION_WAIVED` in `flow/config.mk`); without the setting it fails.
-  A die sized again for 54% needs a new floorplan, pin places and bump map,
-  and was not tried.
+- **`rtl`** stands in `signoff/pending` as a `tool:` row. The check fails
+  from the register cloning stage on, as in rel-16: it leaves 80 registers
+  of the RTL without a partner although each is in the netlist under its own
+  name, and lists the 157 register clones as unpartnered. Rel-18 and rel-20,
+  with the same clones, passed it. Standing in: `equiv` (final against
+  synthesized netlist, register by register) passes, and `rtl` on the placed
+  database of the same build passes (`runs/release_1_3.rst`).
+- Hold at FF is +5.3 ps against the 5 ps goal. Its worst endpoint is a macro
+  data pin, whose fakeram view asks for 50 ps of hold.
+- The hand-off models lie up to 1.1 ps before flat timing between their
+  load and slew points, and are not bounded outside them
+  (`doc/integration.rst`).
 - The power saving rests on the fakeram views, which charge a macro's clock
   pin at every edge whatever its enables; a compiled memory would save less.
   Every figure through or of the fakeram views is an estimate.
 - The acknowledge fix relies on `pix_rst_n` being low whenever `pix_clk`
   starts, as the start-up order requires; no RTL run reaches the power-up
   state that it guards against, only the gate-level runs from random starts.
-- The hand-off models are bounded by flat timing only at the constraint's
-  5 fF port load and an ideal input slew (`runs/views.rst`).
 - The RTL four-state check cannot show an unknown valid flag under Icarus;
   the netlist check can.
 - DRC covers a sample of windows, the GDS has no macro layout, and LVS
