@@ -251,7 +251,7 @@ hand-off models, which are bounded over port loads of 1 to 20 fF and slews of
 0 to 50 ps. Run rel-22 built it from a clean clone of commit ``5ac5713``
 with one ``make -k signoff SIGNOFF_ARGS=--record`` on 8 threads, and its
 sign-off and own checks ran in the same run (``runs/release_1_3.rst``).
-``runs/digests-1.3.txt`` holds its final views' digests. @REBUILD13@
+``runs/digests-1.3.txt`` holds its final views' digests. Rel-23, a second clean build of the same commit by one ``make gds``, equalled it in every stage database and passed the list, 5 of 5.
 
 The sign-off run of rel-22 ended in **SIGNOFF OPEN**: 28 checks passed and ``rtl`` open on its ``tool:`` row (``signoff/pending``; ``equiv`` and ``rtl`` on the placed database stand in), so 1.3 is not signed off by the command's own verdict. Every own check passed. Against 1.2
 it has 53.59% routed against 48.1% routed, a die of 25,756 against 28,367 um²,
@@ -302,6 +302,11 @@ under the limits of its own commit, with the die at most 28,367 um². Its
 (the die at most 25,800 um²), so a sign-off run in that clone today fails its
 ``lock`` item, as ``signoff lock`` there shows, and its layout check waives the
 utilization of 48.1% by the setting of that commit.
+
+Release 1.3 is rebuilt from a clean clone of ``5ac5713`` by one
+``make -k signoff``, and checked with
+``python3 SRC/scripts/build_digest.py --check SRC/runs/digests-1.3.txt`` in
+the clone's root, since the list came after that commit.
 
 Between ``b5cac57`` and the last commit before the fold, the RTL, the
 constraints, ``flow/config.mk`` and the stage scripts are equal, and only the

@@ -192,7 +192,7 @@ The sign-off::
 157 clones, and stands open on its ``tool:`` row. ``equiv`` passed 6 of 6.
 ``rtl`` on rel-22's own placed database (``signoff run`` with a copy of the
 configuration whose ``files.odb`` names ``place.odb``, ``--only rtl``, its own
-``--out``): @RTLPLACED@.
+``--out``): 6 of 6 passed.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +237,29 @@ SS, and the skew of 71.1 ps leaves 8.9 ps to the limit. Hold at FF keeps
 50 ps of hold. Own checks: layout 9 of 9 on the final database (53.59%
 routed, 878 hold buffers), clock at SS, TT and FF, fanout 0 over 24, scan
 shift 8 of 8 against the stitching's order, four-state check 0 unknown on
-the RTL and the netlist. @VIEWS22@
+the RTL and the netlist. The views were written at SS, TT and FF, each corner in a session of its own, and read back (``read_views: PASS``, models bounded by flat timing at every port bit, load and slew). ``make -k signoff`` ended with exit 0 after 2 h 30 min, 22.8 GB at the peak.
 
-@REL23@
+Rel-23
+======
+
+A second build of ``5ac5713``: one ``make gds`` from a clean clone on 8
+threads, started once rel-22's post-route repair had ended, so that no two
+detailed routes ran at once (1 h 25 min, 22.6 GB at the peak). Every stage
+database from ``synth.v`` to ``final.odb`` and the scan order equal rel-22's
+byte for byte, and the final views pass rel-22's digests::
+
+   build digest: 5 of 5 files equal the committed digests
+
+``runs/digests-1.3.txt`` holds them.
+
+Not checked
+===========
+
+- The ``rtl`` check on the final netlist, which the sign-off command fails
+  for its register matching; ``equiv`` and ``rtl`` on the placed database
+  stand in.
+- Hold at FF keeps 0.3 ps above the 5 ps goal; a block placed in a chip whose
+  flat timing reads internal hold a few picoseconds worse would need that
+  margin at the chip.
+- The congestion map was read as per-layer usage and a heat map without a
+  scale; the heat map is not committed.

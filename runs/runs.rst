@@ -462,3 +462,25 @@ fakeram Liberty, which has a typical view only, is an estimate.
      - 
      - 
      - ``release_1_3.rst``
+   * - rel-22
+     - ``5ac5713`` (1.3)
+     - one ``make -k signoff SIGNOFF_ARGS=--record`` from a clean clone: **SIGNOFF OPEN**, 28 checks passed, ``rtl`` open on its ``tool:`` row (6 of 6 on the placed database, ``equiv`` 6 of 6), record renewed; every own check passed (layout 9 of 9 with 878 hold buffers)
+     - +33.8 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 7,456.3
+     - 53.6%
+     - ``release_1_3.rst``
+   * - rel-23
+     - ``5ac5713`` (1.3)
+     - second build, one ``make gds`` from a clean clone: every stage database and the scan order equal rel-22's, digests 5 of 5
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 7,456.3
+     - 53.6%
+     - ``release_1_3.rst``

@@ -46,7 +46,7 @@ and the flow settings but the floorplan's are those of 1.2. Run rel-22, one
 - The hand-off timing models are bounded by flat timing at 1, 5 and 20 fF on
   every output and at 0 and 50 ps of slew at every input, clocks included
   (`doc/integration.rst`, `runs/views.rst`).
-- @SECOND_BUILD@
+- Rel-23, a second build (`make gds`) of `5ac5713` alone from a clean clone on 8 threads (1 h 25 min, 22.6 GB at the peak), after rel-22's post-route repair: every stage database from `synth.v` to `final.odb` and the scan order equal rel-22's byte for byte, and `scripts/build_digest.py --check runs/digests-1.3.txt` gave 5 of 5.
 - CI (`.ci/run`) on a clean clone of `5ac5713` under `env -i` with an empty
   HOME: passed in 15.2 minutes.
 
@@ -127,7 +127,7 @@ FF on the sign-off's parasitics (`check-clock`), predictor fanout
 (`views`, `read-views`). The views are written to `build/jorhat_fre/views/`:
 GDS, LEF, a late and an early Liberty model at SS, TT and FF, the logic and
 power netlists, SPEF for each corner, SDC for `func` and `shift`, and the
-scan chain order. It took about two hours beside a second build (rel-16 alone: 76 minutes) on 8 threads in rel-20, and detailed
+scan chain order. It took 2 h 30 min on 8 threads in rel-22, views and read-back included, and detailed
 routing needs 23 GB: run one detailed route at a time on a 47 GB machine.
 
 ## Tools
