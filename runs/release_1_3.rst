@@ -252,6 +252,161 @@ byte for byte, and the final views pass rel-22's digests::
 
 ``runs/digests-1.3.txt`` holds them.
 
+The ``rtl`` check and the machine's load
+========================================
+
+``rtl`` failed on the final netlists of rel-16, rel-21b, trial-21c and rel-22
+and passed on those of rel-18 and rel-20, with the same 157 register clones
+(``build/jorhat_fre/clone.csv`` lists the same clones in rel-20 and rel-22,
+and ``synth.v`` is the same file in rel-18, rel-20 and rel-22). One reading
+was that the check's search for partners of unnamed registers is bounded in
+time, so that a machine shared with a build leaves it unfinished. The table
+gives each run's ``rtl`` verdict and seconds from its ``report.json``, and
+what else ran while the check ran, from the times of the build folders' files
+and of the make logs (the check's start is the sign-off folder's first
+entry, its end the ``rtl`` folder's last write).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``rtl``
+     - Seconds
+     - Check ran (machine clock)
+     - Beside it
+   * - rel-16
+     - 3 of 6
+     - 551.1
+     - 23:46 to 23:55
+     - rel-17's ``make gds`` from 23:53 (synthesis, floorplan); ``rtl`` runs on
+       trial-12a's stage databases (``runs/release_1_2.rst``)
+   * - rel-18
+     - 6 of 6
+     - 741.5
+     - 04:06 to 04:18
+     - rel-19's detailed route, run again from about 04:14 to 04:43
+   * - rel-20
+     - 6 of 6
+     - 792.6
+     - 05:50 to 06:03
+     - rel-19's post-route repair, final database and GDS (05:48 to 06:20,
+       32 min in its make log), and hand-off view trials
+   * - rel-21b
+     - 3 of 6
+     - 450.9
+     - 08:40 to 08:47
+     - no other build folder written; trial-21c started at 08:49
+   * - trial-21c (``--only rtl``)
+     - 3 of 6
+     - 190.1
+     - 09:25 to 09:28
+     - no other build folder written
+   * - rel-22
+     - 3 of 6, open on its row
+     - 535.0
+     - 10:55 to 11:04
+     - no other build folder written; rel-23 started at 11:06, after the check
+   * - idle run (``--only rtl``, rel-22's build)
+     - 3 of 6, open on its row
+     - 207
+     - 15:02 to 15:06
+     - nothing (load average 0.2 at the start)
+
+Within a full sign-off the checks share the run, so their seconds there are
+longer than alone. The two passes came with a build beside them and the
+failures without one, and the idle run fails with the same points as rel-22:
+load does not decide the verdict. ``points.txt`` of the idle run holds 80
+registers of the RTL and 161 of the netlist without a partner, 1,144 register
+next states, the 14 ``waddr_in`` bits of the two histogram regfiles and the
+outputs ``m_el_tlast``, ``m_el_tuser`` and ``m_el_tvalid`` unmatched, and 8
+bits of ``u_linebuf.s5_y_avg`` undecided. The RTL registers without a partner
+are the chroma predictors' ``phase[10:12]`` and the ``add_pair`` bits that
+synthesis merged into them, ``chroma_phase``, ``s11_pair``, the luma
+predictors' ``s6_square_pair`` and ``s9_pair``, ``u_cdf.build_clear_addr``,
+``u_cdf.u_build.b1_rows``, ``b2_sum`` and ``b9_sum``, and the chroma scalers'
+``sum_s2``. The netlist's are 151 of the clones and their originals'
+neighbours ``phase[10:12]``, ``out_phase`` and ``out_valid`` of both chroma
+predictors.
+
+Where the verdict changes
+-------------------------
+
+``signoff run`` with a copy of the configuration whose ``files.odb`` names one
+of rel-22's stage databases, ``--only rtl``, each with its own ``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database of rel-22
+     - ``rtl``
+   * - ``place.odb``
+     - 6 of 6 (session of the release)
+   * - ``clone.odb`` (register cloning)
+     - 6 of 6, 204 s
+   * - ``cts_tree.odb`` (tree built, chains stitched along it, before repair)
+     - 3 of 6, the same 80 and 161
+   * - ``cts.odb``, ``route.odb``, ``final.odb``
+     - 3 of 6 each, the same points
+
+An instance dump of ``clone.odb`` and ``cts_tree.odb`` (every instance's cell
+and every pin's net, by an OpenROAD script) gives every logical change that
+the tree stage makes: 603 clock buffers and 32 clock inverters added and
+8,191 clock pins moved to the tree; the 11 clock gates resized to
+``ICGx4_ASAP7_75t_SL``; 7,222 scan-in (``SI``) pins connected again, with 9
+scan-path buffers removed and 8 rewired, as the chains are stitched along the
+tree; and the two inverters that drove the unloaded nets
+``g_lane[i].unused_chroma_valid`` removed. In ``clone.odb``, ``cts_tree.odb``
+and ``final.odb`` each of the 157 clones has its original's cell, and its
+``D``, clock and scan enable come from the same driver through buffers;
+their ``SI`` equal their originals' in ``cts_tree.odb`` and differ for 35
+clones in ``clone.odb`` and 41 in ``final.odb`` (the cloning stage's order,
+and hold buffers on scan paths).
+
+Databases made from these two by reconnecting ``SI`` pins only (an OpenROAD
+script: ``findInst``, ``findITerm SI``, ``disconnect``, ``connect`` to the
+other stage's net, ``write_db``), each run as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``rtl``
+   * - ``clone.odb`` with all 7,222 ``SI`` pins as in ``cts_tree.odb``
+     - 3 of 6, the same 80 and 161
+   * - ``cts_tree.odb`` with all 7,222 ``SI`` pins as in ``clone.odb`` (the
+       24 behind a removed buffer on the buffer's input net)
+     - 6 of 6
+   * - ``clone.odb`` with the ``SI`` of one eighth of the flops (by name) as
+       in ``cts_tree.odb``, eight databases
+     - 6 of 6 in seven; 3 of 6 with the eighth (from
+       ``g_lane[1].u_chroma_pred/s10_parts[126]`` to ``g_lane[1].u_resq_y``)
+   * - ``clone.odb`` with the ``SI`` of the 150 unpartnered netlist flops
+       moved
+     - 3 of 6
+   * - the 24 of them in the failing eighth, together
+     - 6 of 6
+   * - the same 24 in eight groups of 2 to 4
+     - 3 of 6 in seven groups, 6 of 6 in one
+   * - one flop each: ``SI`` of ``g_lane[1].u_luma_pred/s8_piece[6]_clone1``
+       from ``g_lane[1].u_luma_pred/_0077_`` to ``_0079_``;
+       ``multiplier[0]_clone1``, ``multiplier[10]_clone1``,
+       ``multiplier[11]_clone1`` of the same predictor
+     - 3 of 6 each, the same 80 and 161
+   * - one flop each: ``s8_piece[7]_clone1``, ``g_lane[1].u_chroma_pred/s7_t4[1]_clone1``
+     - 6 of 6 each
+
+The check compares with ``scan_en`` held at 0 (``[[inserted]]``), where an
+``SDFHx1`` passes ``D`` and ``SI`` has no effect on any register or output.
+Its verdict on this design turns on single ``SI`` connections, in either
+direction and not additively, in a lane and unit far from the registers it
+then leaves without a partner. That is not a difference of function, and no
+clone differs from its original in cell, data, clock or enable: the cause is
+in the command's partnering, and the row stays in ``signoff/pending`` with
+its reason restated from these runs. ``equiv`` (final against synthesized
+netlist, register by register) and ``rtl`` on the placed database stand in,
+as before. The chains are stitched along the tree for hold and shift timing
+(``flow/scan.tcl``), and are not reordered to suit the check.
+
 Not checked
 ===========
 

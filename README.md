@@ -75,13 +75,19 @@ and the flow settings but the floorplan's are those of 1.2. Run rel-22, one
 
 Open and weak points:
 
-- **`rtl`** stands in `signoff/pending` as a `tool:` row. The check fails
-  from the register cloning stage on, as in rel-16: it leaves 80 registers
-  of the RTL without a partner although each is in the netlist under its own
-  name, and lists the 157 register clones as unpartnered. Rel-18 and rel-20,
-  with the same clones, passed it. Standing in: `equiv` (final against
-  synthesized netlist, register by register) passes, and `rtl` on the placed
-  database of the same build passes (`runs/release_1_3.rst`).
+- **`rtl`** stands in `signoff/pending` as a `tool:` row. Its verdict on
+  this design follows the flops' scan-in connections, which its comparison
+  with `scan_en` at 0 leaves out of the function: rel-22's register cloning
+  database passes and fails once the `SI` pin of one clone alone is moved to
+  the net that the tree stage's stitching gives it, and the tree stage's
+  database passes once its `SI` pins alone are put back. Alone on an idle
+  machine, the check fails rel-22's final database in 207 s with the same 80
+  RTL and 161 netlist registers without a partner; of the earlier runs, the
+  two that passed had a build beside them and three of the four that failed
+  had none, so load is not the cause (`runs/release_1_3.rst`, *The rtl check and the machine's
+  load*). Standing in: `equiv` (final against synthesized netlist, register
+  by register) passes, and `rtl` on the placed database of the same build
+  passes.
 - Hold at FF is +5.3 ps against the 5 ps goal. Its worst endpoint is a macro
   data pin, whose fakeram view asks for 50 ps of hold.
 - The hand-off models lie up to 1.1 ps before flat timing between their
