@@ -253,7 +253,18 @@ with one ``make -k signoff SIGNOFF_ARGS=--record`` on 8 threads, and its
 sign-off and own checks ran in the same run (``runs/release_1_3.rst``).
 ``runs/digests-1.3.txt`` holds its final views' digests. Rel-23, a second clean build of the same commit by one ``make gds``, equalled it in every stage database and passed the list, 5 of 5.
 
-The sign-off run of rel-22 ended in **SIGNOFF OPEN**: 28 checks passed and ``rtl`` open on its ``tool:`` row (``signoff/pending``; ``equiv`` and ``rtl`` on the placed database stand in), so 1.3 is not signed off by the command's own verdict. Every own check passed. Against 1.2
+The sign-off run of rel-22 ended in **SIGNOFF OPEN**: 28 checks passed and ``rtl`` open on its ``tool:`` row (``signoff/pending``; ``equiv`` and ``rtl`` on the placed database stand in), so 1.3 is not signed off by the command's own verdict. Every own check passed.
+The release run, rel-24, repeated it with nothing else on the machine: one
+``make -k signoff SIGNOFF_ARGS=--record`` from a clean clone of ``7c8b752``,
+whose build inputs are ``5ac5713``'s and whose ``rtl`` row is restated, gave
+the same stage databases, digests 5 of 5, the same record and the same
+verdict, **SIGNOFF OPEN** with 28 checks passed. The ``rtl`` check's outcome
+on this design does not depend on the machine's load: alone it fails in
+207 s, and its verdict follows the flops' scan-in connections, which do not
+change the function it compares with ``scan_en`` at 0 (``runs/release_1_3.rst``,
+*The rtl check and the machine's load*). Sign-off runs are still made with
+the machine to themselves, so that their times compare. Release 1.2 stays the
+last release signed off by ``SIGNOFF PASS``. Against 1.2
 it has 53.59% routed against 48.1% routed, a die of 25,756 against 28,367 um²,
 62.92 mW against 62.71 mW in the odd-line window at TT (estimates),
 878, 89.3 um2 (867 ``HB4xp67``, 11 ``BUFx2``) hold buffers against 768, 7,456.3 um² of cells against 7,339.2, setup

@@ -407,12 +407,57 @@ netlist, register by register) and ``rtl`` on the placed database stand in,
 as before. The chains are stitched along the tree for hold and shift timing
 (``flow/scan.tcl``), and are not reordered to suit the check.
 
+Rel-24
+======
+
+The release run of 1.3 with the ``rtl`` row as restated above: one
+``make -k signoff SIGNOFF_ARGS=--record`` from a clean clone of commit
+``7c8b752`` (``5ac5713``'s build inputs; only ``signoff/pending`` differs)
+on 8 threads, started at 15:37 with nothing else on the machine from its
+start to its end: no other build, trial, sign-off or CI run.
+
+Every stage file from ``synth.v`` to ``final.odb``, ``final.v`` and the scan
+order equals rel-22's byte for byte (``sha256sum``). The post-route repair
+took rel-22's path: the first route session stopped on the pin without an
+access point, the second routed clean::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   eco after: setup 33.8 ps (tns 0.0), hold 5.3 ps (tns 0.0), slew 0, capacitance 0
+
+The sign-off::
+
+   PASS  equiv        6 of 6 items passed, 192 s
+   PASS  gatesim      22 of 22 items passed, 340 s
+   OPEN  rtl          3 of 6 items passed, 493 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 312 s
+   SIGNOFF OPEN jorhat_fre (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, record
+
+``rtl``'s ``points.txt`` equals rel-22's line for line (the same 80 and 161
+registers). ``--record`` renewed ``runs/signoff.csv``, and the file came out equal to
+the committed one: setup +33.8 ps at SS, hold +5.3 ps at FF, 62.92 mW in the odd-line
+window at TT (estimate), 7,456.3 um² of cells, 53.59% utilization, drop
+2.32% (estimate), clock slew 28.8 ps, port skew 38.1 ps. Own checks, all
+passed: layout 9 of 9 on the final database (878 hold buffers), clock at SS,
+TT and FF (``pix_clk`` 298.9, 232.7, 202.6 ps, skew 71.1, 64.1, 64.5 ps;
+``reg_clk`` 148.6 ps and 14.4 ps at SS), fanout 24 at most (0 of 2,831
+registers over), scan shift 8 of 8 against the stitching's order, four-state
+check 0 unknown cycles on the RTL and the netlist. The views were written at
+SS, TT and FF, each corner in a session of its own, and read back
+(``read_views: PASS``, models bounded by flat timing at every port bit, load
+and slew). ``make -k signoff`` ended with exit 0 after 2 h 32 min, the
+machine at 25.0 GB used at the peak. In the clone's root::
+
+   python3 scripts/build_digest.py --check runs/digests-1.3.txt
+   build digest: 5 of 5 files equal the committed digests
+
 Not checked
 ===========
 
-- The ``rtl`` check on the final netlist, which the sign-off command fails
-  for its register matching; ``equiv`` and ``rtl`` on the placed database
-  stand in.
+- The ``rtl`` check on the final netlist, whose verdict here follows scan-in
+  connections that do not change the function compared; ``equiv`` and
+  ``rtl`` on the placed database stand in. Which property of the
+  connections moves it was not looked for inside the command.
 - Hold at FF keeps 0.3 ps above the 5 ps goal; a block placed in a chip whose
   flat timing reads internal hold a few picoseconds worse would need that
   margin at the chip.

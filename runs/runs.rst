@@ -484,3 +484,25 @@ fakeram Liberty, which has a typical view only, is an estimate.
      - 7,456.3
      - 53.6%
      - ``release_1_3.rst``
+   * - rtl-alone
+     - rel-22's build, ``5ac5713``
+     - ``signoff run ... --only rtl`` alone on an idle machine: 3 of 6 in 207 s, open on its row, the same points as rel-22; on rel-22's stage databases 6 of 6 at cloning, 3 of 6 from the tree stage on, moved either way by scan-in connections alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_3.rst``
+   * - rel-24
+     - ``7c8b752`` (1.3, ``5ac5713``'s build inputs)
+     - release run, one ``make -k signoff SIGNOFF_ARGS=--record`` from a clean clone with nothing else on the machine: **SIGNOFF OPEN**, 28 checks passed, ``rtl`` open on its restated ``tool:`` row; every stage database equal to rel-22's, digests 5 of 5; every own check passed
+     - +33.8 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 7,456.3
+     - 53.6%
+     - ``release_1_3.rst``

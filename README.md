@@ -22,10 +22,17 @@ it from the final database.
 Release 1.3 is the design of release 1.2 in an outline of its own, sized for
 the 54% utilization of the requirements: core 191.16 x 127.44 um in a
 195.48 x 131.76 um die (25,756 um2, at most 25,800). The RTL, the constraints
-and the flow settings but the floorplan's are those of 1.2. Run rel-22, one
-`make -k signoff SIGNOFF_ARGS=--record` from a clean clone of commit
-`5ac5713` on 8 threads, gave **SIGNOFF OPEN**, with the record renewed
-(`runs/signoff.csv`). 28 checks passed, and `rtl` is open on its `tool:` row in `signoff/pending` (below), so release 1.3 is not signed off by the sign-off command's own verdict. Every own check passed.
+and the flow settings but the floorplan's are those of 1.2. Its release run
+is rel-24: one `make -k signoff SIGNOFF_ARGS=--record` from a clean clone of
+commit `7c8b752` (the build inputs of `5ac5713`) on 8 threads, with nothing
+else on the machine from start to end. It gave **SIGNOFF OPEN**: 28 checks
+passed, and `rtl` is open on its `tool:` row in `signoff/pending` (below), so
+release 1.3 is not signed off by the sign-off command's own verdict; release
+1.2 (rel-20) is the last signed-off release. Every stage database of rel-24
+equals that of rel-22 (`5ac5713`), `scripts/build_digest.py --check
+runs/digests-1.3.txt` gave 5 of 5, the record came out equal to
+`runs/signoff.csv`, and every own check passed. The figures below are
+rel-22's, which rel-24 repeated.
 
 - The floorplan computes the core from the synthesized netlist with the
   growth that release 1.2 measured from synthesized to routed cells (1.152),
