@@ -290,7 +290,7 @@ entry, its end the ``rtl`` folder's last write).
      - 792.6
      - 05:50 to 06:03
      - rel-19's post-route repair, final database and GDS (05:48 to 06:20,
-       32 min in its make log), and hand-off view trials
+       32 min in its make log), and view and power scratch runs
    * - rel-21b
      - 3 of 6
      - 450.9

@@ -54,8 +54,8 @@ rel-22's, which rel-24 repeated.
   every output and at 0 and 50 ps of slew at every input, clocks included
   (`doc/integration.rst`, `runs/views.rst`).
 - Rel-23, a second build (`make gds`) of `5ac5713` alone from a clean clone on 8 threads (1 h 25 min, 22.6 GB at the peak), after rel-22's post-route repair: every stage database from `synth.v` to `final.odb` and the scan order equal rel-22's byte for byte, and `scripts/build_digest.py --check runs/digests-1.3.txt` gave 5 of 5.
-- CI (`.ci/run`) on a clean clone of `5ac5713` under `env -i` with an empty
-  HOME: passed in 15.2 minutes.
+- CI (`.ci/run`) on a clean clone of `01694b0` under `env -i` with an empty
+  HOME: passed in 13.8 minutes.
 
 | Target (specification, and the 1.2 goals) | Limit | 1.3 (rel-22, `5ac5713`) | 1.2 (rel-20, `aed83e6`) |
 |---|---|---|---|
