@@ -124,7 +124,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 # model for each corner
 # The views carry the sign-off command's parasitics, so they follow a sign-off run on the same build.
 $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.gds FORCE
-	$(call stamp,flow/views.tcl flow/views_sdc.tcl flow/model_bounds.py flow/scan_order.py scripts/scan_shift.py scripts/gatelevel.py flow/setup.tcl constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/scan_order.txt $(wildcard $(dir $(BUILD_DIR))signoff/$(DESIGN)/parasitics/*.spef),THREADS)
+	$(call stamp,flow/views.tcl flow/views_sdc.tcl flow/model_bounds.py flow/scan_order.py scripts/scan_shift.py scripts/gatelevel.py flow/setup.tcl constraints/func.sdc constraints/shift.sdc $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/scan_order.txt $(BUILD_DIR)/clone.csv $(wildcard $(dir $(BUILD_DIR))signoff/$(DESIGN)/parasitics/*.spef),THREADS)
 
 $(BUILD_DIR)/views.done: $(BUILD_DIR)/views.stamp
 	$(call run,$(OPENROAD) flow/views.tcl,views)

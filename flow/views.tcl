@@ -157,6 +157,17 @@ if {[info exists ::env(CORNER)]} {
   }
   file copy $build/final.gds $views/jorhat_fre.gds
 
+  # the record of the register clones that the cloning stage of this build made, with their
+  # slack before and after. an ECO keeps the base's clones, so its record is the base's
+  set clones $build/clone.csv
+  if {![file exists $clones] && [info exists ::env(ECO_BASE_BUILD)]} {
+    set clones $::env(ECO_BASE_BUILD)/clone.csv
+  }
+  if {![file isfile $clones]} {
+    error "no clone record at $clones"
+  }
+  file copy $clones $views/jorhat_fre_clones.csv
+
   # Parasitics are copied from the sign-off command's extraction, one file a corner. The kit has
   # one RC rule file (rcx_patterns.rules), so the three files come from one extraction corner and
   # only the cell libraries differ between corners.

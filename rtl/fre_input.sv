@@ -21,6 +21,7 @@ module fre_input #(
     output logic [11:0]           s1_cb,
     output logic [11:0]           s1_cr,
     output logic                  in_frame,
+    output logic                  start,
     output logic                  pipe_empty
 );
 
@@ -35,7 +36,6 @@ module fre_input #(
     // the frame height is compared at stage 1, so that a start of frame
     // accepted in the cycle of a shadow copy already uses the new height
     assign s1_frame_end = s1_eol && s1_lines == frame_height;
-    assign in_frame = frame_open;
 
     logic continuing;
     logic accept;
@@ -44,6 +44,10 @@ module fre_input #(
 
     assign continuing = frame_open && !s1_frame_end;
     assign accept = s_hdr_tvalid && ready && (s_hdr_tuser || continuing);
+    // a start of frame accepted in this cycle ends the open frame, so the shadow copy
+    // may be made in its cycle once the pipeline is empty, whatever the frame height
+    assign start = s_hdr_tvalid && ready && s_hdr_tuser;
+    assign in_frame = frame_open && !start;
     assign beat = s_hdr_tuser ? 12'd0 : beat_next;
     assign line = s_hdr_tuser ? 13'd0 : line_next;
 

@@ -7,6 +7,7 @@ module fre_shadow (
     output logic          commit_ack,
     input  logic          ready,
     input  logic          in_frame,
+    input  logic          start,
     input  logic          pipe_empty,
     input  logic          swap_skipped_set,
     input  logic          frame_dropped_set,
@@ -73,24 +74,34 @@ module fre_shadow (
         end
     end
 
-    // status flags
+    // status flags. SWAP_SKIPPED and FRAME_DROPPED are set two cycles after the input
+    // cycle of their start of frame. A copy made in the cycle of an accepted start of
+    // frame therefore clears these two bits two cycles late, in the cycle in which that
+    // start of frame's set arrives, and the set wins; any other copy clears them at once.
+    logic [1:0] copy_sof;
+    logic       clear;
+
+    assign clear = (copy && !start) || copy_sof[1];
+
     always_ff @(posedge clk) begin
         if (rst) begin
+            copy_sof <= 2'b00;
             pix_defaults <= 1'b1;
             swap_skipped <= 1'b0;
             frame_dropped <= 1'b0;
         end else begin
+            copy_sof <= {copy_sof[0], copy && start};
             if (copy) begin
                 pix_defaults <= 1'b0;
             end
             if (swap_skipped_set) begin
                 swap_skipped <= 1'b1;
-            end else if (copy) begin
+            end else if (clear) begin
                 swap_skipped <= 1'b0;
             end
             if (frame_dropped_set) begin
                 frame_dropped <= 1'b1;
-            end else if (copy) begin
+            end else if (clear) begin
                 frame_dropped <= 1'b0;
             end
         end

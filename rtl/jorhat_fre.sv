@@ -138,6 +138,7 @@ module jorhat_fre #(
 
     logic ready;
     logic in_frame;
+    logic start;
     logic pipe_empty;
 
     fre_shadow u_shadow (
@@ -148,6 +149,7 @@ module jorhat_fre #(
         .commit_ack         (commit_ack),
         .ready              (ready),
         .in_frame           (in_frame),
+        .start              (start),
         .pipe_empty         (pipe_empty),
         .swap_skipped_set   (swap_skipped_set),
         .frame_dropped_set  (frame_dropped_set),
@@ -222,6 +224,7 @@ module jorhat_fre #(
         .s1_cb        (s1_cb),
         .s1_cr        (s1_cr),
         .in_frame     (in_frame),
+        .start        (start),
         .pipe_empty   (pipe_empty)
     );
 

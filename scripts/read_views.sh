@@ -28,5 +28,8 @@ for corner in ss tt ff; do
   done
 done
 
+# the register clone record against the views' netlist
+session clones python3 scripts/check_clone_record.py "$VIEWS/jorhat_fre_clones.csv" "$VIEWS/jorhat_fre.v"
+
 # the logs against every unmatched object, and the port timing table
 env PART=verdict sta -no_init -exit scripts/read_views.tcl 2>&1 | tee "$WORK/verdict.log"

@@ -557,6 +557,28 @@ if {$part eq "abstract"} {
     }
   }
 
+  # the clone record, read back against the netlist of the views
+  if {![dict exists $status clones]} {
+    puts "read_views: clones did not run"
+    incr failures
+  } else {
+    lassign [dict get $status clones] code seconds
+    set log [open $work/clones.log]
+    set lines [split [string trim [read $log]] \n]
+    close $log
+    set done [expr {[lsearch -exact $lines "read_views: done"] >= 0}]
+    set verdict [expr {$code == 0 && $done ? "pass" : "fail"}]
+    if {$verdict eq "fail"} {
+      incr failures
+    }
+    puts [format "%-16s %4s s  exit %s  %s" clones $seconds $code $verdict]
+    foreach line [lrange $lines 0 20] {
+      if {$line ne "read_views: done"} {
+        puts "    $line"
+      }
+    }
+  }
+
   puts ""
   puts [format "%-6s %-6s %-8s %8s %8s %8s" corner mode "" setup hold "tns"]
   foreach slack $slacks {
@@ -802,7 +824,7 @@ if {$part eq "abstract"} {
     puts "read_views: FAIL, $failures sessions or figures failed"
     exit 1
   }
-  puts "read_views: PASS, every view read back at SS, TT and FF with every object matched, models bounded by flat timing at every port bit, load and slew"
+  puts "read_views: PASS, every view read back at SS, TT and FF with every object matched, models bounded by flat timing at every port bit, load and slew, clone record matched to the netlist"
   exit 0
 }
 note done
