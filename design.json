@@ -71,7 +71,9 @@
       "+test=extremes",
       "+test=tables",
       "+test=cropped",
-      "+test=narrow"
+      "+test=narrow",
+      "+test=reset_cropped",
+      "+test=copy_status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -572,8 +572,9 @@ class Model:
             ready_possible = t > release + 2
             ready_sure = t > release + STARTUP_CYCLES
 
-            # shadow copy
-            idle = frame is None and t - last_accept >= PIPE_EMPTY
+            # shadow copy: with the pipeline empty, at no frame in progress or at an accepted
+            # start of frame, which ends the frame in progress
+            idle = (frame is None or (sof_here and ready_sure)) and t - last_accept >= PIPE_EMPTY
             for c in active:
                 if c.state in ('done', 'dead'):
                     continue

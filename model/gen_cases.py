@@ -15,7 +15,7 @@ from fre_model import (  # noqa: E402
     BLEND_WEIGHT, BUSY, CB_C0, CB_SCALE, CHROMA_HIGH, CHROMA_LOW, CR_C0,
     CR_SCALE, CTRL, DISCARDED, FRAME_DROPPED, FRAME_HEIGHT, INFO, LATENCY,
     LUMA_A0, LUMA_A1, LUMA_A2, LUMA_HIGH, LUMA_LOW, PIPE_EMPTY, PIVOT,
-    PIX_DEFAULTS, PIX_PERIOD_PS, REG_PERIOD_PS, REQUEST_LATE_PS, RESQ_CB,
+    PIX_DEFAULTS, PIX_PERIOD_PS, REG_PERIOD_PS, REG_PHASE_PS, REQUEST_LATE_PS, RESQ_CB,
     RESQ_CR, RESQ_Y, STAGING_MASK, STATUS, SWAP_SKIPPED, Coefficients, Model,
     READ, Scenario, build_table, chroma_level, linear_table, luma_level,
     predict_luma, reshape_luma)
@@ -909,6 +909,102 @@ def run_cropped(rng):
     return sc
 
 
+def run_reset_cropped(rng):
+    """A pixel reset alone in mid-traffic, with frames shorter than the reset FRAME_HEIGHT.
+
+    The source sends frames of 8 lines of 64 beats with 1,500 cycles of blanking throughout. After
+    the reset the next start of frame opens a frame of the reset height of 4,320 lines, which no
+    end of frame closes. Firmware sees PIX_DEFAULTS and commits again; the copy is made at the next
+    start of frame, which finds the pipeline empty, and that frame already runs on the committed set.
+    """
+    sc = Scenario('reset_cropped')
+    regs = sane_set(rng, 8, 160)
+    start(sc, regs)
+    settle(sc, 330)
+    width = 64
+    blank = 1500
+
+    def frame_time(sample):
+        lines = frame(sc, [width] * 8, sample)
+        sc.idle(blank)
+        return lines
+
+    frame_time(natural(rng, width))
+    frame_time(uniform(rng))
+
+    # pixel reset for 5 cycles in the middle of a frame; the source goes on
+    lines = frame_time(natural(rng, width))
+    reset = lines[4][0] + 31
+    sc.assert_pix_reset(reset, 5)
+
+    # the first frame after the reset, on the reset set
+    first = frame_time(uniform(rng))
+    end = first[-1][1]
+    sc.at(end + 200)
+    sc.read(STATUS, require=STATUS_ALL)
+    sc.commit()
+    sc.read(STATUS, require=BUSY | DISCARDED)
+
+    # the copy lands at this start of frame, whose frame is not counted
+    copied = frame_time(natural(rng, width))
+    sc.at(copied[0][0] + 300)
+    sc.read(STATUS, require=STATUS_ALL)
+    for index in range(3):
+        lines = frame_time(uniform(rng) if index % 2 else natural(rng, width))
+        sc.at(lines[2][0])
+        sc.read(STATUS, require=STATUS_ALL)
+    sc.idle(LATENCY + 8)
+    return sc
+
+
+def run_copy_status(rng):
+    """Status bits set by a start of frame presented in the cycle of a shadow copy.
+
+    Frames of one line. Frame A is counted; frame B starts 30 cycles after A's last beat, while A's
+    count waits for its build, and sets SWAP_SKIPPED and FRAME_DROPPED. COMMIT is written while B
+    runs, so the copy is made 19 cycles after B's last beat, in the cycle in which frame C's start
+    of frame is presented; C starts during A's build and sets both bits again. STATUS is read back
+    to back from 40 cycles before that cycle to 120 after it, and both bits must read 1 at every
+    read. A bit that falls for a cycle or two in the pixel domain is seen only when a reg_clk edge
+    falls inside the drop and a read samples the synchronizer's output in the one reg_clk cycle that
+    holds it, so the sequence is laid 32 times: B's length puts the copy cycle at each eighth of the
+    reg_clk period, and the reads start at each of the four reg_clk cycles of a read.
+    """
+    sc = Scenario('copy_status')
+    start(sc, sane_set(rng, 1, 96))
+    settle(sc, 330)
+    bits = PIX_DEFAULTS | SWAP_SKIPPED | FRAME_DROPPED
+    for index in range(32):
+        first = sc.now
+        frame(sc, [rng.randint(40, 80)], uniform(rng))
+        a_end = sc.now - 1
+        sc.idle(30)
+        b_start = sc.now
+        octant = index % 8
+        widths = list(range(60, 201))
+        rng.shuffle(widths)
+        for width in widths:
+            phase = (sc.pix_edge(b_start + width - 1 + PIPE_EMPTY) - REG_PHASE_PS) % REG_PERIOD_PS
+            if phase * 8 // REG_PERIOD_PS == octant:
+                break
+        else:
+            raise AssertionError('no line length puts the copy in octant %d' % octant)
+        frame(sc, [width], natural(rng, 200))
+        copy = sc.now - 1 + PIPE_EMPTY
+        sc.at(b_start + 1)
+        sc.commit()
+        sc.extend_to(copy)
+        frame(sc, [rng.randint(8, 64)], uniform(rng))
+        shift = (index // 8) * REG_PERIOD_PS // PIX_PERIOD_PS
+        sc.at(copy - 40 - shift)
+        while sc.cycle_of(sc.reg_hi) < copy + 120:
+            sc.read(STATUS, require=bits)
+        settle(sc, a_end + 1300)
+        assert sc.now - first < 1700
+    sc.idle(LATENCY + 8)
+    return sc
+
+
 # clip bounds of the base layer
 
 LUMA_TARGETS = (LUMA_LOW - 1, LUMA_LOW, LUMA_HIGH, LUMA_HIGH + 1)
@@ -1167,6 +1263,8 @@ RUNS = {
     'tables': (run_tables, 9),
     'cropped': (run_cropped, 10),
     'narrow': (run_narrow, 11),
+    'reset_cropped': (run_reset_cropped, 12),
+    'copy_status': (run_copy_status, 13),
 }
 
 CHECKS = {
