@@ -209,9 +209,12 @@ outputs as loaded with 5 fF.
    * - ``reg_ack``, ``reg_rdata``
      - func
      - output 0, 2.0 ns
-   * - ``scan_in``, ``scan_out``, ``scan_en``
+   * - ``scan_in``, ``scan_out``
      - shift
      - 0, 2.5 ns against the chain's clock
+
+``scan_en`` is held constant in each mode and is not timed. It must settle
+before the clocks start in the new mode.
 
 Video streams
 =============
@@ -320,7 +323,9 @@ end of its acknowledge cycle, so the next access sees it. After an
 acknowledge the port takes a new request only once it has sampled ``reg_req``
 low, so firmware drops ``reg_req`` for at least one cycle and the port serves
 at most one access in four cycles. Dropping ``reg_req`` before the
-acknowledge is outside the protocol.
+acknowledge is outside the protocol, except while ``reg_rst_n`` is low:
+firmware may then drop ``reg_req``, the access is lost, and a write may or may
+not have taken effect.
 
 All addresses are acknowledged with the same timing, whatever the pixel domain
 is doing, and no access is acknowledged while the register domain is in
@@ -492,13 +497,16 @@ in one ``pix_clk`` cycle. The steps are:
    clears the bit, repeats the lost writes and commits again.
 
 The copy is made in the first ``pix_clk`` cycle in which the synchronized
-request is high, the start-up sequence is done, no frame is in progress and
-the last accepted beat was presented 19 or more cycles earlier. The new set is
-used from the next start of frame on, and a start of frame accepted in the
-cycle of the copy uses it. A commit made with no video therefore lands within
-a few cycles, and a commit made during active video lands 19 cycles after the
-frame's last beat. ``BUSY`` stays set after the copy for the return half of the
-four-phase handshake, which takes a few ``reg_clk`` cycles.
+request is high, the start-up sequence is done, the last accepted beat was
+presented 19 or more cycles earlier, and either no frame is in progress or a
+start of frame is accepted. The new set is used from the next start of frame
+on, and a start of frame accepted in the cycle of the copy uses it. With no
+video the copy is made within 4 ``pix_clk`` cycles after the ``COMMIT``
+acknowledge cycle. A commit made during active video lands 19 cycles after the
+frame's last beat, or at a start of frame that comes 19 or more cycles after
+the last accepted beat, whatever the frame height. ``BUSY`` stays set after the
+copy for the return half of the four-phase handshake, and clears within 8
+``reg_clk`` cycles and 4 ``pix_clk`` cycles after the copy.
 
 The register side raises its request only after it has seen the synchronized
 acknowledge low. ``BUSY`` therefore stays set while the pixel clock is stopped
@@ -570,8 +578,10 @@ Register reset
      - While ``reg_rst_n`` is low
      - After ``reg_rst_n`` rises
    * - ``reg_req`` and request fields
-     - not taken
-     - a request held through the reset is served
+     - not taken; firmware may drop ``reg_req``, and the access is then lost
+     - a request held through the reset is served, and so is one first
+       sampled in the cycle that first samples ``reg_rst_n`` high or in the
+       next
    * - ``reg_ack``, ``reg_rdata``
      - 0
      - ``reg_ack`` at most five cycles after the synchronized release, so
@@ -614,11 +624,11 @@ beyond the exact results given by the specification.
      - Acknowledged, discarded and recorded in ``DISCARDED``. The pending
        commit goes on and its handshake ends once.
    * - Commit during a table build
-     - The build uses the shadow weight of the cycle in which it starts, 20
-       cycles after the last beat of its frame. A commit pending when the
-       frame ends lands 19 cycles after that beat, so the build uses its
-       weight. A copy in the first cycle of the build or later applies to the
-       next build.
+     - With the last beat of the frame in cycle ``c``, the build uses the
+       shadow weight as it stands in cycle ``c + 21``. A commit pending when
+       the frame ends lands in cycle ``c + 19``, so the build uses its weight,
+       and so does a copy in cycle ``c + 20``. A copy in cycle ``c + 21`` or
+       later applies to the next build.
    * - Start of frame during a build or a clearing pass
      - Accepted. Its frame is not counted and sets ``FRAME_DROPPED``. The
        build or clearing pass finishes. A start of frame during a build also
@@ -634,8 +644,12 @@ beyond the exact results given by the specification.
      - Starts a new frame and truncates the current one, whose accepted beats
        leave normally. If the truncated frame was being counted, its counts are
        discarded by a clearing pass of 128 cycles, nothing is built from it,
-       and the new frame is not counted (``FRAME_DROPPED``). A pending
-       commit waits, because no frame has ended.
+       and the new frame is not counted (``FRAME_DROPPED``). A start of frame
+       presented 130 or more cycles after the early start finds the
+       histograms clear, and one at 129 is not counted. A pending commit is
+       copied in the cycle of the early start if the last accepted beat was
+       presented 19 or more cycles before it, and the new frame uses the new
+       set; otherwise it waits, as during any frame.
    * - Start of frame in the cycle of a shadow copy
      - The copy is made and the new frame uses the new set.
    * - ``STATUS`` read while the pixel domain is in reset
@@ -649,10 +663,11 @@ beyond the exact results given by the specification.
      - Copied whole or not at all, as described under the register reset.
    * - Pixel reset right after a copy
      - The shadow registers return to their reset values and ``PIX_DEFAULTS``
-       is set. If the register side had not yet seen the acknowledge, the copy
-       is repeated after the start-up sequence and ``PIX_DEFAULTS`` clears.
-       Otherwise the handshake ends with ``PIX_DEFAULTS`` set, and firmware
-       commits again.
+       is set. After a pixel reset that takes effect before ``BUSY`` clears,
+       either the copy is repeated after the start-up sequence and
+       ``PIX_DEFAULTS`` clears, or the handshake ends with ``PIX_DEFAULTS``
+       set, ``BUSY`` clearing when the reset drops the acknowledge, and
+       firmware commits again.
    * - Access in progress when the register reset takes effect
      - Not acknowledged. A write may or may not have taken effect, and the
        request held through the reset is served once after the release.

@@ -408,7 +408,8 @@ extraction is the same at every corner.
      - 5%, early 0.95 and late 1.05 on cell and net delay
      - the specification's figure
    * - Derate of the macros
-     - 10%, early 0.90 and late 1.10
+     - 10%, early 0.90 and late 1.10 on cell delay; their setup and hold
+       requirements are those of the typical view, an estimate
      - the fakeram macros have a typical view only, so they carry twice the
        margin
    * - Setup margin of repair

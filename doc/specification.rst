@@ -30,7 +30,8 @@ Clocks, resets and modes
      - 4.0 ns
      - register port and staging registers
 
-The two clocks are asynchronous. Each domain has an active-low reset
+The two clocks are asynchronous and may have any ratio, each at its period or
+slower. Each domain has an active-low reset
 (``pix_rst_n``, ``reg_rst_n``) that is asynchronous at the pin and is
 synchronized inside the domain by a two-flop synchronizer. Every flop uses a
 synchronous reset or none, because no ASAP7 scan flop has an asynchronous
@@ -383,7 +384,7 @@ lines). Beats after that are ignored until the next start of frame.
 A beat with ``tuser`` high during a frame starts a new frame. The frame it cuts
 short is truncated. A line may have from 1 to 3,840 beats, and beats and lines
 may follow each other with any gaps, none included. There is no backpressure.
-A longer line is outside this specification. The beat count saturates at
+Longer lines are accepted. The beat count saturates at
 4,095, so the rules above hold for its first 4,095 beats, and the outputs of
 later beats of an odd line are not defined.
 
@@ -395,12 +396,16 @@ clear. The histograms are clear after the start-up sequence, after a build and
 after a clearing pass. A start of frame that finds a frame being counted (an
 early start), a finished count waiting for its build, a build or a clearing
 pass starts a frame that is not counted. An early start also discards the
-truncated frame's counts: a clearing pass of 128 cycles runs at once. A frame
-that is not counted builds nothing.
+truncated frame's counts: a clearing pass of 128 cycles runs at once, and a
+start of frame presented 130 or more cycles after the early start finds the
+histograms clear (one at 129 is not counted). A frame that is not counted
+builds nothing.
 
 The build for a counted frame that has ended starts 20 cycles after the frame's
-last beat, when that beat has left the pipeline, and latches the blend weight
-from the shadow registers then. The new table is complete 1,280 cycles after
+last beat, when that beat has left the pipeline, and takes the blend weight
+from the shadow registers as they stand 21 cycles after that beat: a copy made
+20 cycles after the last beat is used, and one made 21 or more cycles after it
+applies to the next build. The new table is complete 1,280 cycles after
 the frame's last beat. The minimum vertical blanking is therefore 1,280
 cycles.
 
@@ -428,19 +433,17 @@ its power-up state, which may raise the acknowledge for a cycle or two; the
 acknowledge of a real copy comes after the start-up sequence. The pixel domain copies
 every staging register into its shadow register in one cycle, at the first
 cycle in which the synchronized request is high, the start-up sequence is
-done, no frame is in progress and the pipeline is empty (19 cycles or more
-after the last accepted beat). It then raises its acknowledge. The copy is
-used from the next start of frame on. A start of frame accepted in the cycle
-of the copy uses the new set.
+done, the pipeline is empty (19 cycles or more after the last accepted beat)
+and either no frame is in progress or a start of frame is accepted. It then
+raises its acknowledge. The copy is used from the next start of frame on, and
+a start of frame accepted in the cycle of the copy uses the new set.
 
 ``BUSY`` stays set from the ``COMMIT`` write until the register side has seen
 the acknowledge fall. A staging write or a ``COMMIT`` while ``BUSY`` is set is
 acknowledged and discarded, and sets the sticky bit ``DISCARDED``. A commit
 made during active video lands after the frame's last beat has left the
-pipeline. A commit made with no video lands at once.
-
-The blend weight is latched at the start of each build, so a copy during a
-build applies to the next build.
+pipeline, or at a start of frame that finds it empty. A commit made with no
+video lands at once.
 
 Resets
 ======
