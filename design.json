@@ -72,7 +72,6 @@
       "+test=tables",
       "+test=cropped",
       "+test=narrow",
-      "+test=reset_cropped",
       "+test=copy_status"
     ]
   },

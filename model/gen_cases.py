@@ -392,6 +392,10 @@ def run_pix_reset(rng):
     frame(sc, [width] * 8, natural(rng, width))
     sc.idle(1300)
     frame(sc, [width] * 8, uniform(rng))
+    sc.idle(1500)
+
+    # a pixel reset alone with frames shorter than the reset height, and the commit after it
+    reset_in_cropped_video(sc, rng, width)
     sc.idle(LATENCY + 8)
     return sc
 
@@ -909,36 +913,29 @@ def run_cropped(rng):
     return sc
 
 
-def run_reset_cropped(rng):
+def reset_in_cropped_video(sc, rng, width=64, blank=1500):
     """A pixel reset alone in mid-traffic, with frames shorter than the reset FRAME_HEIGHT.
 
-    The source sends frames of 8 lines of 64 beats with 1,500 cycles of blanking throughout. After
-    the reset the next start of frame opens a frame of the reset height of 4,320 lines, which no
-    end of frame closes. Firmware sees PIX_DEFAULTS and commits again; the copy is made at the next
-    start of frame, which finds the pipeline empty, and that frame already runs on the committed set.
+    The staged set has a FRAME_HEIGHT of 8. The source sends frames of 8 lines of `width` beats
+    with `blank` cycles of blanking throughout. After the reset the next start of frame opens a
+    frame of the reset height of 4,320 lines, which no end of frame closes. Firmware sees
+    PIX_DEFAULTS and commits again; the copy is made at the next start of frame, which finds the
+    pipeline empty, and that frame already runs on the committed set.
     """
-    sc = Scenario('reset_cropped')
-    regs = sane_set(rng, 8, 160)
-    start(sc, regs)
-    settle(sc, 330)
-    width = 64
-    blank = 1500
-
     def frame_time(sample):
         lines = frame(sc, [width] * 8, sample)
         sc.idle(blank)
         return lines
 
     frame_time(natural(rng, width))
-    frame_time(uniform(rng))
 
     # pixel reset for 5 cycles in the middle of a frame; the source goes on
-    lines = frame_time(natural(rng, width))
+    lines = frame_time(uniform(rng))
     reset = lines[4][0] + 31
     sc.assert_pix_reset(reset, 5)
 
     # the first frame after the reset, on the reset set
-    first = frame_time(uniform(rng))
+    first = frame_time(natural(rng, width))
     end = first[-1][1]
     sc.at(end + 200)
     sc.read(STATUS, require=STATUS_ALL)
@@ -946,15 +943,13 @@ def run_reset_cropped(rng):
     sc.read(STATUS, require=BUSY | DISCARDED)
 
     # the copy lands at this start of frame, whose frame is not counted
-    copied = frame_time(natural(rng, width))
+    copied = frame_time(uniform(rng))
     sc.at(copied[0][0] + 300)
     sc.read(STATUS, require=STATUS_ALL)
     for index in range(3):
-        lines = frame_time(uniform(rng) if index % 2 else natural(rng, width))
+        lines = frame_time(natural(rng, width) if index % 2 else uniform(rng))
         sc.at(lines[2][0])
         sc.read(STATUS, require=STATUS_ALL)
-    sc.idle(LATENCY + 8)
-    return sc
 
 
 def run_copy_status(rng):
@@ -1263,8 +1258,7 @@ RUNS = {
     'tables': (run_tables, 9),
     'cropped': (run_cropped, 10),
     'narrow': (run_narrow, 11),
-    'reset_cropped': (run_reset_cropped, 12),
-    'copy_status': (run_copy_status, 13),
+    'copy_status': (run_copy_status, 12),
 }
 
 CHECKS = {

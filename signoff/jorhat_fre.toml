@@ -86,7 +86,7 @@ reason = "scan flops are swapped in and chained by placement after synthesis"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.commit_req", "u_shadow.commit_ack", "u_shadow.frame_dropped", "u_shadow.pix_defaults", "u_shadow.swap_skipped"]
-reason = "commit request and acknowledge of the four-phase handshake, and pixel-domain status levels that change only at a copy or a sticky set, each synchronised by two flops"
+reason = "commit request and acknowledge of the four-phase handshake, and pixel-domain status levels that change only at a copy, two cycles after a copy made at a start of frame, or a sticky set, each synchronised by two flops"
 
 [[crossing]]
 scheme = "qualified"
@@ -186,6 +186,14 @@ build = "python3 tests/faults/cut_pix_reset.py build/jorhat_fre/final.v build/fa
 command = "v=build/faults/pix_reset_cut.v; test -f $v || v=build/jorhat_fre/final.v; python3 scripts/xprop.py --netlist $v"
 says = "unknown: m_bl_tvalid"
 needs = ["build/jorhat_fre/final.v"]
+
+# the register clone record handed over with the views, with one clone renamed
+[[fault]]
+name = "clone_record_renamed"
+build = "mkdir -p build/faults && python3 tests/faults/bad_clone_record.py build/jorhat_fre/clone.csv build/faults/clones_bad.csv"
+command = "r=build/faults/clones_bad.csv; test -f $r || r=build/jorhat_fre/clone.csv; python3 scripts/check_clone_record.py $r build/jorhat_fre/final.v"
+says = "is no instance of the netlist"
+needs = ["build/jorhat_fre/clone.csv", "build/jorhat_fre/final.v"]
 
 # power and drop come from a window inside odd lines, where both chroma predictors run,
 # because on an 8K odd line the load lasts far longer than on-die decoupling can average
