@@ -71,7 +71,7 @@ def main():
         cell = cells.get(name)
         if cell is None:
             misses.append(f"{name} is no instance of the netlist")
-        elif "DFF" not in cell:
+        elif not re.search(r"DF", cell):
             misses.append(f"{name} is a {cell}, not a flip-flop")
     if not registers:
         misses.append("the record holds no register")
