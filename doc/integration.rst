@@ -98,6 +98,13 @@ views are built from the repository and are not committed.
    * - Scan order
      - ``jorhat_fre_scan.txt``
      - test patterns
+   * - Clone record
+     - ``jorhat_fre_clones.csv``
+     - the registers that the cloning stage of the build split, each with its
+       sinks before and after and its slack before and after (SS,
+       placement-estimated wires, ideal clocks), and each clone with its
+       original and its sinks; ``make read-views`` checks every name against
+       the logic netlist
 
 Each timing model is written with the cell libraries of its corner alone, from
 the logic netlist and that corner's parasitics, and without the driving cell

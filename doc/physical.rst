@@ -362,8 +362,11 @@ no register is over the limit, because the clones' inputs load the registers
 that drive them. Synchronizer stages are never cloned, because a copy of a
 last stage could resolve a metastable first stage differently from the
 original. Setup is repaired once more on the legal placement. Each clone is
-recorded with its sinks and each original with its slack before and after
-(``runs/clone_record.csv`` holds the record of run route-6).
+recorded with its sinks and each original with its slack before and after, at
+SS on placement-estimated wires with ideal clocks. The views hand over the
+record of their own build (``jorhat_fre_clones.csv``), and ``make read-views``
+checks it against their netlist; ``runs/clone_record.csv`` holds the record of
+run rel-25, the release run of 1.4.
 
 Timing budgets
 --------------

@@ -122,7 +122,7 @@ threads, 24 minutes of it in detailed routing.
    * - cloning
      - +1.6 ps
      -
-     - 154 clones of 108 registers, ``runs/clone_record.csv``
+     - 154 clones of 108 registers (``runs/clone_record.csv`` at commit ``66a8fde``)
    * - tree and repair
      - +10.9 ps
      - +19.8 ps
