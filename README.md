@@ -139,8 +139,8 @@ FF on the sign-off's parasitics (`check-clock`), predictor fanout
 (`xprop`, `xprop-gates`), and the hand-off views and their read-back
 (`views`, `read-views`). The views are written to `build/jorhat_fre/views/`:
 GDS, LEF, a late and an early Liberty model at SS, TT and FF, the logic and
-power netlists, SPEF for each corner, SDC for `func` and `shift`, and the
-scan chain order. It took 2 h 30 min on 8 threads in rel-22, views and read-back included, and detailed
+power netlists, SPEF for each corner, SDC for `func` and `shift`, the
+scan chain order and the register clone record of the build. It took 2 h 30 min on 8 threads in rel-22, views and read-back included, and detailed
 routing needs 23 GB: run one detailed route at a time on a 47 GB machine.
 
 ## Tools
@@ -159,7 +159,7 @@ is not set, and stops if the platform is not there).
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` the project's simulation models of the two kit macros |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated test cases (by `model/gen_cases.py`), eleven runs under the narrow-range rules |
+| `tests/cases/` | generated test cases (by `model/gen_cases.py`), twelve runs under the narrow-range rules |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the Tcl flow, one file a stage, and `config.mk` |
 | `signoff/` | the sign-off configuration with the 1.2 goals, the specification's limits, the bump sources and the pending list |
