@@ -238,6 +238,34 @@ Limits of 1.1, beside those of 1.0 that remain:
 - The new cones carry synthesis sizes. The lane 0 base-layer luma path is
   the block's worst setup path, at +17.7 ps.
 
+Release 1.4
+===========
+
+Release 1.4 is the design of 1.3 with two mends of the pixel-domain control,
+in 1.3's outline and with 1.3's flow. A shadow copy is also made at an
+accepted start of frame that finds the pipeline empty, so a commit after a
+pixel reset alone lands when the source's frames are shorter than the reset
+``FRAME_HEIGHT``; and a start of frame that sets ``SWAP_SKIPPED`` or
+``FRAME_DROPPED`` in the cycle of a copy keeps the bit at 1 throughout. The
+views carry the build's register clone record, ``jorhat_fre_clones.csv``,
+which ``make read-views`` checks against the logic netlist, and
+``runs/clone_record.csv`` is the release run's record.
+
+Run rel-25 built it from a clean clone of commit ``73b8e76`` with one
+``make -k signoff SIGNOFF_ARGS=--record`` on 8 threads, moved on to
+``ad2884e`` before the sign-off step with no stage input changed
+(``runs/release_1_4.rst``). The sign-off ended in **SIGNOFF OPEN**: 28
+checks passed and ``rtl`` open on its ``tool:`` row (``signoff/pending``), so
+1.4 is not signed off by the command's own verdict, and release 1.2 stays the
+last release signed off by SIGNOFF PASS. Every limit of the specification is
+met. The layout check fails on the 1.2 goal of at most 900 hold buffers (953).
+Against 1.3 it has setup +27.6 ps (33.8), hold +7.9 ps at FF (5.3), 62.61 mW
+(62.92, estimates), 7,440.9 um² of cells (7,456.3), 53.53% routed, and
+``pix_clk`` skew 65.0 ps at SS (71.1). Mean clock arrivals for balancing at
+the chip are 227.3, 173.7 and 146.7 ps for ``pix_clk`` and 133.7, 101.3 and
+84.5 ps for ``reg_clk`` at SS, TT and FF. The outline, pins and bumps are
+those of 1.3.
+
 Release 1.3
 ===========
 
@@ -318,6 +346,12 @@ Release 1.3 is rebuilt from a clean clone of ``5ac5713`` by one
 ``make -k signoff``, and checked with
 ``python3 SRC/scripts/build_digest.py --check SRC/runs/digests-1.3.txt`` in
 the clone's root, since the list came after that commit.
+
+Release 1.4 is rebuilt from a clean clone of ``73b8e76`` or a later commit
+with the same stage inputs by one ``make -k signoff``, and checked with
+``python3 SRC/scripts/build_digest.py --check SRC/runs/digests-1.4.txt`` in
+the clone's root. The list was written from rel-25, and no second build of
+1.4 has been compared with it yet.
 
 Between ``b5cac57`` and the last commit before the fold, the RTL, the
 constraints, ``flow/config.mk`` and the stage scripts are equal, and only the

@@ -506,3 +506,25 @@ fakeram Liberty, which has a typical view only, is an estimate.
      - 7,456.3
      - 53.6%
      - ``release_1_3.rst``
+   * - rel-25
+     - ``73b8e76`` (1.4), moved on to ``ad2884e`` before its sign-off step with no stage input changed
+     - release run, one ``make -k signoff SIGNOFF_ARGS=--record`` from a clean clone: **SIGNOFF OPEN**, 28 checks passed, ``rtl`` open on its ``tool:`` row; layout check failed on 953 hold buffers (goal 900), every other own check passed
+     - +27.6 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 7,440.9
+     - 53.5%
+     - ``release_1_4.rst``
+   * - rtl-25
+     - rel-25's build
+     - ``signoff run ... --only rtl`` with ``files.odb`` set to a stage database: placed 6 of 6 in 131 s, cloning 3 of 6 in 306 s (80 and 162 registers without a partner, as on the final database)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_4.rst``

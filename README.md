@@ -11,7 +11,7 @@ a request and acknowledge register port on its own 250 MHz clock.
 
 ![layout](doc/images/layout.png)
 
-The routed block of release 1.3, run rel-22 (195.48 x 131.76 um die):
+The routed block of release 1.4, run rel-25 (195.48 x 131.76 um die):
 histogram regfiles on the west edge, the table pairs of lane 0 (south) and
 lane 1 (north), the line-buffer banks in the middle (bank 1 north, banks 0 and
 2 south), the predictors in the east half. `scripts/layout_picture.tcl` draws
@@ -19,84 +19,84 @@ it from the final database.
 
 ## Status
 
-Release 1.3 is the design of release 1.2 in an outline of its own, sized for
-the 54% utilization of the requirements: core 191.16 x 127.44 um in a
-195.48 x 131.76 um die (25,756 um2, at most 25,800). The RTL, the constraints
-and the flow settings but the floorplan's are those of 1.2. Its release run
-is rel-24: one `make -k signoff SIGNOFF_ARGS=--record` from a clean clone of
-commit `7c8b752` (the build inputs of `5ac5713`) on 8 threads, with nothing
-else on the machine from start to end. It gave **SIGNOFF OPEN**: 28 checks
-passed, and `rtl` is open on its `tool:` row in `signoff/pending` (below), so
-release 1.3 is not signed off by the sign-off command's own verdict; release
-1.2 (rel-20) is the last signed-off release. Every stage database of rel-24
-equals that of rel-22 (`5ac5713`), `scripts/build_digest.py --check
-runs/digests-1.3.txt` gave 5 of 5, the record came out equal to
-`runs/signoff.csv`, and every own check passed. The figures below are
-rel-22's, which rel-24 repeated.
+Release 1.4 is the design of release 1.3 with two mends of the pixel-domain
+control, laid out anew in 1.3's outline with 1.3's flow:
 
-- The floorplan computes the core from the synthesized netlist with the
-  growth that release 1.2 measured from synthesized to routed cells (1.152),
-  at 54% and 3:2, with the height on its 2.16 um step
-  (`doc/physical.rst`, *Outline*). Macros, pins, the clock entry, the scan
-  ports, the bump map and the grid are placed by query in the scripts for
-  the new outline. The first run to global route had no overflow, and setup
-  0.4 ps short of the 10 ps margin, which a setup repair after the hold
-  repair now closes (`runs/release_1_3.rst`).
-- The layout check holds the routed database to 52.5% to 54.0% and the
-  placed one to 51.0% to 52.5%, with no waiver, and adjacent edge pins to
-  two tracks of their layer. On release 1.2's final database it fails
-  (48.13% routed).
-- The post-route repair runs each detailed route in a session of its own: in
-  rel-21 the router stopped on a pin without an access point (DRT-1231), and
-  a second route in that session left 59 spacing violations. The hold repair
-  now aims at 8 ps.
-- The hand-off timing models are bounded by flat timing at 1, 5 and 20 fF on
-  every output and at 0 and 50 ps of slew at every input, clocks included
-  (`doc/integration.rst`, `runs/views.rst`).
-- Rel-23, a second build (`make gds`) of `5ac5713` alone from a clean clone on 8 threads (1 h 25 min, 22.6 GB at the peak), after rel-22's post-route repair: every stage database from `synth.v` to `final.odb` and the scan order equal rel-22's byte for byte, and `scripts/build_digest.py --check runs/digests-1.3.txt` gave 5 of 5.
-- CI (`.ci/run`) on a clean clone of `01694b0` under `env -i` with an empty
-  HOME: passed in 13.8 minutes.
+- A shadow copy is also made at an accepted start of frame that finds the
+  pipeline empty, so a commit after a pixel reset alone lands even when the
+  source's frames are shorter than the reset `FRAME_HEIGHT` of 4,320.
+- A start of frame that sets `SWAP_SKIPPED` or `FRAME_DROPPED` in the cycle
+  of a copy now keeps the bit at 1 throughout; before, it read 0 for two
+  `pix_clk` cycles.
+- The views hand over the build's own register clone record
+  (`jorhat_fre_clones.csv`, checked against the views' netlist by
+  `make read-views`), and `runs/clone_record.csv` is that of the release run.
 
-| Target (specification, and the 1.2 goals) | Limit | 1.3 (rel-22, `5ac5713`) | 1.2 (rel-20, `aed83e6`) |
+The bench has a case for each mend (the last part of run `pix_reset`, and run
+`copy_status`); both fail on the RTL of `7f44aa2` and pass on the mended RTL
+(`tests/cases/README.rst`). The specification and the interface manual state
+the new copy rule.
+
+The release run is rel-25: one `make -k signoff SIGNOFF_ARGS=--record` from a
+clean clone of commit `73b8e76` on 8 threads, moved on to `ad2884e` before
+its sign-off step with no input of a layout stage changed
+(`runs/release_1_4.rst`). It gave **SIGNOFF OPEN**: 28 checks passed, and
+`rtl` is open on its `tool:` row in `signoff/pending` (below), so release 1.4
+is not signed off by the sign-off command's own verdict; release 1.2 (rel-20)
+is the last release signed off by SIGNOFF PASS. Every limit of the
+specification is met. One own check fails: the layout check counts 953 hold
+buffers against the 1.2 goal of at most 900 (below).
+
+RESULTS_BULLETS
+
+| Target (specification, and the 1.2 goals) | Limit | 1.4 (rel-25, `73b8e76`) | 1.3 (rel-22, `5ac5713`) |
 |---|---|---|---|
-| `pix_clk` setup at SS, 5% OCV, 28 ps uncertainty | 0.941 ns; goal +10 ps | +33.8 ps (sign-off) | +30.9 ps |
+| `pix_clk` setup at SS, 5% OCV, 28 ps uncertainty | 0.941 ns; goal +10 ps | +27.6 ps (sign-off) | +33.8 ps |
 | `reg_clk` | 4.0 ns | met (sign-off) | met |
-| Hold, both modes, every corner | >= 0; goal +5 ps at FF | +5.3 ps (sign-off) | +5.9 ps |
+| Hold, both modes, every corner | >= 0; goal +5 ps at FF | +7.9 ps at FF (sign-off) | +5.3 ps |
 | Throughput, latency | 2 pixels a cycle, at most 20 cycles | 2.000, 18 (bench) | the same |
-| Coverage, mutants | 90%; 85% and 70% of mutants | 100% with three written exclusions; bars passed, five survivors, each with a proof (`scripts/mutants/prove.py`) | the same |
-| Clock insertion, every register and macro clock pin | at most 350 ps | `pix_clk` 298.9 ps SS, 232.7 TT, 202.6 FF; `reg_clk` 148.6 ps SS | 277.5, 216.6, 187.2; 148.8 |
-| Clock skew, same pins | within 80 ps | `pix_clk` 71.1 ps SS, 64.1 TT, 64.5 FF; `reg_clk` 14.4 ps SS (`scripts/check_clock.tcl`) | 61.3, 53.1, 50.0; 14.4 |
-| Power in the odd-line window, TT | goal at most 70 mW | 62.92 mW (sign-off `power`, estimate) | 62.71 mW |
-| Cell area | goal at most 8,100 um2 | 7,456.3 um2 | 7,339.2 um2 |
-| Hold buffers | goal at most 900 | 878, 89.3 um2 (867 `HB4xp67`, 11 `BUFx2`) | 768 |
-| Utilization | 54% | 53.59% routed, 52.11% placed | 48.1% routed, 46.8% placed (waived) |
-| Outline | 3:2, die at most 25,800 um2 (1.2: 28,367) | 195.48 x 131.76 um, 25,756 um2 | 205.20 x 138.24 um, 28,367 um2 |
-| Static IR drop per rail | within 3% | 2.32% on `VDD` and 2.21% on `VSS` (sign-off `ir`, estimate) | 2.46% |
-| SLVT share | at most 25% of cells | 1.15% (661 of 57,234) | 1.18% (672 of 56,769) |
-| Predictor register fanout | at most 24 sinks | 24 at most, 0 of 2,831 registers over (`scripts/check_fanout.tcl`) | the same |
-| Scan | 8 chains, 100 MHz shift | 7 on `pix_clk`, 1 on `reg_clk` (1,013 flops); all 8 shift and follow the stitching's order | the same |
-| No unknown control output after reset | | 0 unknown cycles, RTL and netlist | the same |
-| Gate-level simulation, RTL equivalence | | `gatesim` 22 of 22, `equiv` 6 of 6, `rtl` open (tool row; 6 of 6 on the placed database) | `gatesim` 22 of 22, `rtl` 6 of 6, `equiv` 6 of 6 |
-| Hand-off models | never optimistic | bounded at 3 loads and 2 slews, read back at SS, TT and FF | bounded at 5 fF and an ideal edge |
-| Cells | about 50,000 | 55,200 synthesized, 57,234 placed (no taps or fill) | 55,200, 56,769 |
+| Coverage, mutants | 90%; 85% and 70% of mutants | 100% of lines, 99.3% of branches, with three written exclusions; 86.7% and 95% of mutants, five survivors, each with a proof (`scripts/mutants/prove.py`) | the same bars passed |
+| Clock insertion, every register and macro clock pin | at most 350 ps | `pix_clk` 295.3 ps SS, 230.3 TT, 198.8 FF; `reg_clk` 154.2 ps SS | 298.9, 232.7, 202.6; 148.6 |
+| Clock skew, same pins | within 80 ps | `pix_clk` 65.0 ps SS, 59.2 TT, 58.4 FF; `reg_clk` 16.7 ps SS (`scripts/check_clock.tcl`) | 71.1, 64.1, 64.5; 14.4 |
+| Power in the odd-line window, TT | goal at most 70 mW | 62.61 mW (sign-off `power`, estimate) | 62.92 mW |
+| Cell area | goal at most 8,100 um2 | 7,440.9 um2 | 7,456.3 um2 |
+| Hold buffers | goal at most 900 | **953**, 96.7 um2 (878 tree, 67 global route, 8 post-route repair): goal missed | 878 |
+| Utilization | 54% | 53.53% routed | 53.59% routed, 52.11% placed |
+| Outline | 3:2, die at most 25,800 um2 | 195.48 x 131.76 um, 25,756 um2 | the same |
+| Static IR drop per rail | within 3% | 2.32% (sign-off `ir`, estimate) | 2.32% on `VDD`, 2.21% on `VSS` |
+| SLVT share | at most 25% of cells | 1.21% (691 of 57,026) | 1.15% (661 of 57,234) |
+| Predictor register fanout | at most 24 sinks | 24 at most, 0 of 2,832 registers over (`scripts/check_fanout.tcl`) | 0 of 2,831 |
+| Register clones | record handed over | 158 clones of 114 registers, in the views and `runs/clone_record.csv` | 157; record of 1.0 only |
+| Scan | 8 chains, 100 MHz shift | 7 on `pix_clk`, 1 on `reg_clk` (1,013 flops); all 8 shift and follow the stitching's order, 158 clones beside their originals | the same |
+| No unknown control output after reset | | 0 unknown cycles, RTL and netlist | 0 unknown cycles, RTL and netlist |
+| Gate-level simulation, RTL equivalence | | `gatesim` 24 of 24, `equiv` 6 of 6, `rtl` open (tool row; 6 of 6 on the placed database) | `gatesim` 22 of 22, the rest the same |
+| Hand-off models | never optimistic | VIEWS_RESULT | bounded at 3 loads and 2 slews, read back at SS, TT and FF |
+| Cells | about 50,000 | 55,211 synthesized, 57,026 placed (no taps or fill) | 55,200, 57,234 |
 
 Open and weak points:
 
-- **`rtl`** stands in `signoff/pending` as a `tool:` row. Its verdict on
-  this design follows the flops' scan-in connections, which its comparison
-  with `scan_en` at 0 leaves out of the function: rel-22's register cloning
-  database passes and fails once the `SI` pin of one clone alone is moved to
-  the net that the tree stage's stitching gives it, and the tree stage's
-  database passes once its `SI` pins alone are put back. Alone on an idle
-  machine, the check fails rel-22's final database in 207 s with the same 80
-  RTL and 161 netlist registers without a partner; of the earlier runs, the
-  two that passed had a build beside them and three of the four that failed
-  had none, so load is not the cause (`runs/release_1_3.rst`, *The rtl check and the machine's
-  load*). Standing in: `equiv` (final against synthesized netlist, register
-  by register) passes, and `rtl` on the placed database of the same build
-  passes.
-- Hold at FF is +5.3 ps against the 5 ps goal. Its worst endpoint is a macro
-  data pin, whose fakeram view asks for 50 ps of hold.
+- **Hold buffers**: 953 against the 1.2 goal of at most 900, so the layout
+  check (`check-final`) fails on rel-25's final database and `make -k
+  signoff` ends with that miss. The tree stage's hold repair inserted 878
+  (rel-22's whole final count), global route's repair 67 more at 69
+  endpoints, and the post-route repair 8. Hold at FF ended at +7.9 ps, 2.9 ps
+  over the 5 ps goal, so buffers beyond what hold needs remain; the cause of
+  the 75 after the tree stage was not traced, and no removal was tried. The
+  953 (934 `HB4xp67`, 18 `BUFx2`, 1 `BUFx4`) take 96.7 um2, 1.3% of the
+  cell area, and cell area and power are below rel-22's.
+- **`rtl`** stands in `signoff/pending` as a `tool:` row. On rel-25's final
+  database it fails 3 of 6 with 80 RTL and 162 netlist registers without a
+  partner, as on rel-22. Its verdict on this design follows the flops'
+  scan-in connections, which its comparison with `scan_en` at 0 leaves out
+  of the function: rel-22's register cloning database passes and fails once
+  the `SI` pin of one clone alone is moved to the net that the tree stage's
+  stitching gives it, and the tree stage's database passes once its `SI`
+  pins alone are put back. Alone on an idle machine the check fails rel-22's
+  final database in 207 s, so load is not the cause (`runs/release_1_3.rst`,
+  *The rtl check and the machine's load*). On rel-25, unlike rel-22, the
+  cloning stage's database fails as well (3 of 6, the same 80 and 162).
+  Standing in: `equiv` (final against synthesized netlist, register by
+  register) passes, and `rtl` on rel-25's placed database passes 6 of 6.
 - The hand-off models lie up to 1.1 ps before flat timing between their
   load and slew points, and are not bounded outside them
   (`doc/integration.rst`).
