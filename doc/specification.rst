@@ -278,7 +278,7 @@ from their sum ``h(b)``. With the cumulative count ``C(b) = h(0) + ... + h(b)``
    ``A(e) = 4 * C(b-1) + j * h(b)``.
 4. ``F(e) = ((A(e) << (25 - k)) * R) >> 37``, the normalized CDF with 16
    fraction bits (0 to 65,536).
-5. With the blend weight ``w`` (0 to 256, latched when the build starts)::
+5. With the blend weight ``w`` (0 to 256, taken when the build starts, below)::
 
       code(e) = (w * F(e) * 1023 + (256 - w) * e * 65536 + 2**23) >> 24
 

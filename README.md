@@ -47,7 +47,19 @@ is the last release signed off by SIGNOFF PASS. Every limit of the
 specification is met. One own check fails: the layout check counts 953 hold
 buffers against the 1.2 goal of at most 900 (below).
 
-RESULTS_BULLETS
+- Rel-25 ran from 23:54 to VIEWS_END on 8 threads: place to global route 28
+  min, detailed route 52 min, post-route repair 71 min (its first route
+  stopped on a pin without an access point, DRT-1231, and the flow routed
+  again in a session of its own), sign-off 28 min. The global route had no
+  overflow.
+- The sign-off record (`runs/signoff.csv`) is rel-25's, and
+  `runs/digests-1.4.txt` holds its final views' digests; no second build of
+  1.4 has been compared with it.
+- Scripts of the 1.1 ECO flow (`make eco`, `flow/eco_rtl.tcl`,
+  `flow/eco_cones.py`, `flow/eco_frozen.py`) stay in the tree, outside the
+  build and CI; they ran at commit `4c44dd8` (`doc/release.rst`). Release 1.4
+  is a new layout and needs none of them.
+- CI_LINE
 
 | Target (specification, and the 1.2 goals) | Limit | 1.4 (rel-25, `73b8e76`) | 1.3 (rel-22, `5ac5713`) |
 |---|---|---|---|
