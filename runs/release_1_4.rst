@@ -160,3 +160,15 @@ Own checks
      - ``runs/digests-1.4.txt`` written from rel-25's final database, DEF,
        netlist, GDS and SPEF; the check on the same build gives 5 of 5. No
        second build was made.
+   * - Views and read-back (``views``, ``read-views``)
+     - written one corner a session and read back: every session passed
+       with every object matched, models within 0.001 ps of flat timing at
+       every output bit, load and slew and every input check, and the clone
+       record (114 registers, 158 clones) matched to the logic netlist:
+       ``read_views: PASS``
+
+The run ended at 04:33 (4 h 39 min, 26.3 GB at the peak) with ``make`` exit
+2, from the layout check alone (``make -k``). It ran longer than rel-22's
+2 h 30 min: the detailed route took 52 min, and the post-route repair routed
+twice (71 min). CI (``.ci/run``, ``env -i``, empty HOME) on a clean clone of
+``3b26fd3`` passed in 28.5 min while the views were written.

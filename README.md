@@ -47,11 +47,12 @@ is the last release signed off by SIGNOFF PASS. Every limit of the
 specification is met. One own check fails: the layout check counts 953 hold
 buffers against the 1.2 goal of at most 900 (below).
 
-- Rel-25 ran from 23:54 to VIEWS_END on 8 threads: place to global route 28
+- Rel-25 ran from 23:54 to 04:33 on 8 threads (4 h 39 min, 26.3 GB at the
+  peak; `make` exit 2 from the layout check alone): place to global route 28
   min, detailed route 52 min, post-route repair 71 min (its first route
   stopped on a pin without an access point, DRT-1231, and the flow routed
-  again in a session of its own), sign-off 28 min. The global route had no
-  overflow.
+  again in a session of its own), sign-off 28 min, own checks 10 min, views
+  48 min and their read-back 37 min. The global route had no overflow.
 - The sign-off record (`runs/signoff.csv`) is rel-25's, and
   `runs/digests-1.4.txt` holds its final views' digests; no second build of
   1.4 has been compared with it.
@@ -59,7 +60,8 @@ buffers against the 1.2 goal of at most 900 (below).
   `flow/eco_cones.py`, `flow/eco_frozen.py`) stay in the tree, outside the
   build and CI; they ran at commit `4c44dd8` (`doc/release.rst`). Release 1.4
   is a new layout and needs none of them.
-- CI_LINE
+- CI (`.ci/run`) on a clean clone of `3b26fd3` under `env -i` with an empty
+  HOME: passed in 28.5 minutes, with rel-25's views being written beside it.
 
 | Target (specification, and the 1.2 goals) | Limit | 1.4 (rel-25, `73b8e76`) | 1.3 (rel-22, `5ac5713`) |
 |---|---|---|---|
@@ -82,7 +84,7 @@ buffers against the 1.2 goal of at most 900 (below).
 | Scan | 8 chains, 100 MHz shift | 7 on `pix_clk`, 1 on `reg_clk` (1,013 flops); all 8 shift and follow the stitching's order, 158 clones beside their originals | the same |
 | No unknown control output after reset | | 0 unknown cycles, RTL and netlist | 0 unknown cycles, RTL and netlist |
 | Gate-level simulation, RTL equivalence | | `gatesim` 24 of 24, `equiv` 6 of 6, `rtl` open (tool row; 6 of 6 on the placed database) | `gatesim` 22 of 22, the rest the same |
-| Hand-off models | never optimistic | VIEWS_RESULT | bounded at 3 loads and 2 slews, read back at SS, TT and FF |
+| Hand-off models | never optimistic | bounded at 3 loads and 2 slews, within 0.001 ps of flat timing at every point; read back at SS, TT and FF with the clone record (`read-views` PASS) | bounded at 3 loads and 2 slews, read back at SS, TT and FF |
 | Cells | about 50,000 | 55,211 synthesized, 57,026 placed (no taps or fill) | 55,200, 57,234 |
 
 Open and weak points:
@@ -153,7 +155,7 @@ FF on the sign-off's parasitics (`check-clock`), predictor fanout
 GDS, LEF, a late and an early Liberty model at SS, TT and FF, the logic and
 power netlists, SPEF for each corner, SDC for `func` and `shift`, the
 scan chain order and the register clone record of the build. It took 2 h 30 min on 8 threads in rel-22, views and read-back included, and detailed
-routing needs 23 GB: run one detailed route at a time on a 47 GB machine.
+routing needs 23 GB (rel-25: 4 h 39 min with a post-route repair that routed twice): run one detailed route at a time on a 47 GB machine.
 
 ## Tools
 
