@@ -45,7 +45,8 @@ its sign-off step with no input of a layout stage changed
 is not signed off by the sign-off command's own verdict; release 1.2 (rel-20)
 is the last release signed off by SIGNOFF PASS. Every limit of the
 specification is met. One own check fails: the layout check counts 953 hold
-buffers against the 1.2 goal of at most 900 (below).
+buffers against the 1.2 goal of at most 900 (below, and as a project row
+in `signoff/pending`).
 
 - Rel-25 ran from 23:54 to 04:33 on 8 threads (4 h 39 min, 26.3 GB at the
   peak; `make` exit 2 from the layout check alone): place to global route 28
